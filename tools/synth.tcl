@@ -35,7 +35,14 @@ if {$::env(SYNTH_KEEP_MODULES) ne ""} {
 # than SYNTH_CLOCK_GATE_MIN_BITS registers keeps its multiplexer: left to
 # itself the tool split the sets by the drive of ICGx1, to six flops a gate on
 # average, which gave the tree 1,344 weak leaves.
-set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) \
+# Registers named in SYNTH_CLOCK_GATE_EXCEPT keep the free clock: a register
+# behind a gate launches late by the gate's own branch, which a path into
+# another gate's enable pays twice.
+set gate_except {}
+if {[info exists ::env(SYNTH_CLOCK_GATE_EXCEPT)] && $::env(SYNTH_CLOCK_GATE_EXCEPT) ne ""} {
+  set gate_except [list -except $::env(SYNTH_CLOCK_GATE_EXCEPT)]
+}
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) {*}$gate_except \
   -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
