@@ -1,8 +1,13 @@
-// Two-flop reset synchronizer with a test bypass
+// Two-flop reset synchronizer
+//
+// Every reset in the block is synchronous, and both stages are scan flops, so
+// in test the scan chains set the reset like any other state: the
+// synchronizer needs no test bypass. A bypass multiplexer that synthesis
+// merges into a complex gate keeps a timing arc from the pin to every reset
+// even with test_mode held at 0.
 module krg_reset_sync (
   input  logic clk,
   input  logic rst_pin_n,
-  input  logic test_mode,
   output logic rst_n
 );
 
@@ -15,6 +20,6 @@ module krg_reset_sync (
     stage2_q <= stage1_q;
   end
 
-  assign rst_n = test_mode ? rst_pin_n : stage2_q;
+  assign rst_n = stage2_q;
 
 endmodule

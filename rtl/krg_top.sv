@@ -128,14 +128,12 @@ module krg_top (
   krg_reset_sync u_core_reset (
     .clk       (core_clk),
     .rst_pin_n (core_rst_n),
-    .test_mode (test_mode),
     .rst_n     (core_reset_n)
   );
 
   krg_reset_sync u_axi_reset (
     .clk       (axi_clk),
     .rst_pin_n (axi_rst_n),
-    .test_mode (test_mode),
     .rst_n     (axi_reset_n)
   );
 

@@ -78,14 +78,12 @@ module krg_axi_seed_tb;
   krg_reset_sync u_core_reset (
     .clk       (core_clk),
     .rst_pin_n (core_rst_pin_n),
-    .test_mode (1'b0),
     .rst_n     (core_rst_n)
   );
 
   krg_reset_sync u_axi_reset (
     .clk       (axi_clk),
     .rst_pin_n (axi_rst_pin_n),
-    .test_mode (1'b0),
     .rst_n     (axi_rst_n)
   );
 
