@@ -1,4 +1,13 @@
-// MAC output stage at the east edge, one skid buffer per lane
+// MAC output stage at the east edge: one output register per lane with a
+// skid entry behind it.
+//
+// Unlike krg_skid, the data registers here load whenever the lane may move
+// (advance), not only when a beat is accepted: the output register takes the
+// skid entry if it holds a beat, else whatever the partition offers, and the
+// skid entry takes the offer whenever it is empty and the lane is stalled. A
+// load without a beat is never seen, because the valid flop stays low. So
+// beat_valid, which leaves a partition late in the cycle, reaches only the
+// two control flops of its lane and not the 283 data enables.
 module krg_output_stage (
   input  logic         clk,
   input  logic         rst_n,
@@ -25,18 +34,51 @@ module krg_output_stage (
   localparam int WIDTH = 128 + 128 + 2 + 8 + 16 + 1;
 
   for (genvar p = 0; p < 4; p++) begin : g_lane
-    krg_skid #(
-      .WIDTH (WIDTH)
-    ) u_skid (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .in_valid  (beat_valid[p]),
-      .in_ready  (beat_ready[p]),
-      .in_data   ({beat_regen[128*p+:128], beat_stored[128*p+:128], beat_slot[2*p+:2], beat_limb[8*p+:8], beat_index[16*p+:16], beat_error[p]}),
-      .out_valid (mac_valid[p]),
-      .out_ready (mac_ready[p]),
-      .out_data  ({mac_regen[128*p+:128], mac_stored[128*p+:128], mac_slot[2*p+:2], mac_limb[8*p+:8], mac_index[16*p+:16], mac_error[p]})
-    );
+    logic             out_valid_q;
+    logic [WIDTH-1:0] out_data_q;
+    logic             skid_valid_q;
+    logic [WIDTH-1:0] skid_data_q;
+    logic [WIDTH-1:0] in_data;
+    logic             accept;
+    logic             advance;
+
+    assign in_data = {beat_regen[128*p+:128], beat_stored[128*p+:128], beat_slot[2*p+:2],
+                      beat_limb[8*p+:8], beat_index[16*p+:16], beat_error[p]};
+
+    // Ready and valid drop in the first cycle of reset
+    assign beat_ready[p] = ~skid_valid_q & rst_n;
+    assign mac_valid[p] = out_valid_q & rst_n;
+    assign {mac_regen[128*p+:128], mac_stored[128*p+:128], mac_slot[2*p+:2],
+            mac_limb[8*p+:8], mac_index[16*p+:16], mac_error[p]} = out_data_q;
+
+    assign accept = beat_valid[p] & beat_ready[p];
+    assign advance = ~out_valid_q | mac_ready[p];
+
+    // Control
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_valid_q <= 1'b0;
+        skid_valid_q <= 1'b0;
+      end else if (advance) begin
+        out_valid_q <= skid_valid_q | accept;
+        skid_valid_q <= 1'b0;
+      end else if (accept) begin
+        skid_valid_q <= 1'b1;
+      end
+    end
+
+    // Data, loaded on advance and on an empty skid entry alone
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        out_data_q <= skid_valid_q ? skid_data_q : in_data;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!advance && !skid_valid_q) begin
+        skid_data_q <= in_data;
+      end
+    end
   end
 
 endmodule
