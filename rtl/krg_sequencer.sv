@@ -176,16 +176,18 @@ module krg_sequencer #(
     end
   end
 
-  // Seed read in flight, prime lookup
+  // Seed read in flight, prime lookup. These registers follow the head in
+  // every cycle: only their value in the cycle after an issue is read, by the
+  // prime lookup and the read stage below. Loaded on issue alone, they sat
+  // behind a clock gate whose enable, the issue decision itself, missed
+  // setup by 68 ps at the gate (top run 28).
   always_ff @(posedge clk) begin
-    if (issue) begin
-      issued_limb_q <= head_entry[31:24];
-      issued_prime_q <= head_entry[23:18];
-      issued_beats_q <= head_entry[17:3];
-      issued_length_bad_q <= head_entry[0];
-      issued_partition_q <= next_partition_q;
-      issued_slot_q <= next_slot_q;
-    end
+    issued_limb_q <= head_entry[31:24];
+    issued_prime_q <= head_entry[23:18];
+    issued_beats_q <= head_entry[17:3];
+    issued_length_bad_q <= head_entry[0];
+    issued_partition_q <= next_partition_q;
+    issued_slot_q <= next_slot_q;
   end
 
   assign prime_index = issued_prime_q;
