@@ -172,6 +172,15 @@ Chains are stitched by location after the first global placement. Each chain
 stays within one clock tree, and no chain ends on the first stage of a
 synchronizer.
 
+The top's two reset synchronizers have no test bypass. Every reset is
+synchronous and both synchronizer stages are scan flops, so in test the
+chains set the synchronized reset like any other state, and ``test_mode``
+reaches only the partitions. A bypass multiplexer there had been merged by
+synthesis into a complex gate whose consensus term kept a timing path from
+``core_rst_n`` to every reset register with ``test_mode`` held at 0 (the
+top's worst setup path, -139 ps). Each partition keeps its own bypass in
+front of its local reset register.
+
 Byte and bit orders
 -------------------
 
@@ -397,7 +406,14 @@ arrive, each returning its credit.
 Every register stage on the output path, from the merger to the top's output
 stage, is a two-entry skid buffer with registered ready. A single skid buffer
 at the end would cover only two cycles of ``mac_ready`` latency, while the
-merger, window read and output registers form a longer round trip.
+merger, window read and output registers form a longer round trip. In the
+top's output stage the data registers load whenever the lane may move, not
+only when a beat is accepted: the output register takes the skid entry or
+the partition's offer, and the skid entry takes the offer whenever it is
+empty and the lane is stalled. A load without a beat is never seen, since
+the valid register stays low, and ``beat_valid``, which leaves a partition
+late in the cycle, then reaches two control registers instead of 283 data
+enables.
 
 Sender credits
 --------------
