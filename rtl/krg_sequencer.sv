@@ -180,7 +180,7 @@ module krg_sequencer #(
   // every cycle: only their value in the cycle after an issue is read, by the
   // prime lookup and the read stage below. Loaded on issue alone, they sat
   // behind a clock gate whose enable, the issue decision itself, missed
-  // setup by 68 ps at the gate (top run 28).
+  // setup by 68 ps at the gate (top run 29).
   always_ff @(posedge clk) begin
     issued_limb_q <= head_entry[31:24];
     issued_prime_q <= head_entry[23:18];
