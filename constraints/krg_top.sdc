@@ -31,12 +31,13 @@ set_false_path -setup -from [get_ports {scan_en test_mode}]
 set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]
 
-# With test_mode free, each reset pin also reaches every synchronous reset of
-# its domain through the test bypass of its synchronizer, a path that carries
-# data only in test at scan_clk, where krg_top_shift.sdc times it. Its only
-# functional load is the synchronizer's first flop, which keeps the 300 ps
-# bound of krg_top_func.sdc. Hold from the asynchronous pins is not timed.
-set_max_delay -ignore_clock_latency 10000 -from [get_ports {core_rst_n axi_rst_n}]
+# Each reset pin reaches only the first flop of its synchronizer, within the
+# 300 ps bound of krg_top_func.sdc. In shift mode the tester drives the pins
+# at scan_clk like every other input, from the mean clock arrival on, so their
+# hold is timed here against that edge and repaired. Only the earliest
+# arrival is given, so that the setup of that wire keeps the 300 ps bound
+# from the pin alone.
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$axi_outside -min 0 [get_ports axi_rst_n]
 set_max_delay -ignore_clock_latency 300 -from [get_ports core_rst_n] -to [get_pins {u_core_reset.stage1_q*/D}]
 set_max_delay -ignore_clock_latency 300 -from [get_ports axi_rst_n] -to [get_pins {u_axi_reset.stage1_q*/D}]
-set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]

@@ -9,8 +9,8 @@ set_case_analysis 1 [get_ports test_mode]
 source $constraints/krg_margins.sdc
 source $constraints/krg_top_macros.sdc
 
-# Every other port is driven and sampled by the tester at scan_clk; in test
-# the resets bypass their synchronizers and act as data
+# Every other port is driven and sampled by the tester at scan_clk, the
+# reset pins too, which reach only their synchronizers' first flops
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 set inputs [all_inputs -no_clocks]
