@@ -41,6 +41,17 @@ TOP_MACRO_LIBS := $(ORFS_LIBS)/fakeram7_64x256.lib $(ORFS_LIBS)/fakeram7_128x64.
 TOP_KEEP :=
 TOP_BLACKBOXES := krg_partition
 
+# Registers left on the free clock, by level. A gate's clock pin sits high
+# in the tree, so an enable must arrive a branch earlier than a register's
+# data would, and a register behind a gate launches a branch later. The
+# sequencer's one-hot target feeds its issue decision, which enables clock
+# gates; behind a gate of its own it launched 250 ps late (top run 22, -69 ps
+# at the enable). Leaving the issued job registers off gates this way instead
+# of in the RTL spread the top's placement (half as much wire again) and
+# global routing overflowed in the west strip (top run 27).
+partition_CLOCK_GATE_EXCEPT :=
+top_CLOCK_GATE_EXCEPT := u_sequencer.target_q*
+
 # Own hooks, by the stage that runs them
 FLOORPLAN_SCRIPTS := flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl \
   flow/scripts/regions.tcl flow/scripts/write_def.tcl
@@ -66,7 +77,7 @@ $(1)_DEF = STAGE_ODB=$$($(1)_RESULTS)/$$(1).odb STAGE_DEF=$$($(1)_BUILD)/$$(2).d
   $$(LAYOUT_SCRIPT) flow/scripts/write_def.tcl
 
 $$($(1)_BUILD)/stamps/synth: FORCE
-	@STAMP_TEXT='$(4) $(5) $(6) $$(DONT_USE) $$(SYNTH_TOOL_SETTINGS)' \
+	@STAMP_TEXT='$(4) $(5) $(6) $$(DONT_USE) $$(SYNTH_TOOL_SETTINGS) $$($(1)_CLOCK_GATE_EXCEPT)' \
 	  flow/scripts/stamp.sh $$@ $(3) $$($(1)_CONSTRAINTS) tools/synth.tcl
 
 $$($(1)_NETLIST): $$($(1)_BUILD)/stamps/synth
@@ -75,7 +86,7 @@ $$($(1)_NETLIST): $$($(1)_BUILD)/stamps/synth
 	SYNTH_THREADS=$$(FLOW_THREADS) SYNTH_CELL_LIBS='$$(SS_CELL_LIBS)' \
 	SYNTH_MACRO_LIBS='$(4)' SYNTH_DONT_USE='$$(DONT_USE)' SYNTH_RTL='$(3)' \
 	SYNTH_KEEP_MODULES='$(5)' SYNTH_BLACKBOXES='$(6)' SYNTH_CLOCK_GATE=$$(SYNTH_CLOCK_GATE) \
-	SYNTH_CLOCK_GATE_MIN_BITS=$$(SYNTH_CLOCK_GATE_MIN_BITS) SYNTH_CLOCK_GATE_MAX_BITS=$$(SYNTH_CLOCK_GATE_MAX_BITS) \
+	SYNTH_CLOCK_GATE_EXCEPT='$$($(1)_CLOCK_GATE_EXCEPT)' SYNTH_CLOCK_GATE_MIN_BITS=$$(SYNTH_CLOCK_GATE_MIN_BITS) SYNTH_CLOCK_GATE_MAX_BITS=$$(SYNTH_CLOCK_GATE_MAX_BITS) \
 	SYNTH_SDC=$$($(1)_SDC) SYNTH_EFFORT=$$(SYNTH_EFFORT) \
 	$$(SYNTH_COMMAND) > $$($(1)_BUILD)/synth/synth.log 2>&1 || \
 	  { tail -20 $$($(1)_BUILD)/synth/synth.log; exit 1; }

@@ -68,19 +68,8 @@ foreach leaf [dict keys $weak_leaves] {
 }
 
 repair_timing_helper -setup
+set ::env(HOLD_SLACK_MARGIN) $::env(ROUTED_HOLD_SLACK_MARGIN)
 repair_timing_helper -hold
-
-# Shift mode times hold from the reset pins to the synchronizers, which the
-# layout's constraints leave untimed because the pins are asynchronous in
-# function. Sign-off of the first routing missed it by 83 ps at SS (axi_rst_n)
-# and 24 ps at FF (core_rst_n), so each first stage gets four buffers, well
-# inside its 300 ps bound in function.
-foreach load {u_core_reset.stage1_q$_DFF_P_/D u_axi_reset.stage1_q$_DFF_P_/D} {
-  for {set count 0} {$count < 4} {incr count} {
-    insert_buffer -load_pins [get_pins $load] -buffer_cell BUFx2_ASAP7_75t_R \
-      -buffer_name reset_hold -net_name reset_hold
-  }
-}
 
 # Only new and resized cells move: every other cell is locked while the
 # gaps are legalized

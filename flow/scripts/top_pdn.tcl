@@ -49,8 +49,16 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells krg_partiti
   -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# Memories: their M4 pins meet the top's M5 straps
+# Memories: M5 straps of their own at 1.08 um over their M4 pins, joined to
+# the core's M6 straps above. With the core's M5 at 5.4 um alone, the job
+# queue's pins dropped 2.35% against the 1.8% limit (top run 22), while the
+# standard cells stayed within 1.6%; with these straps, 2.06% (top run 30).
+# M6 straps of their own as well changed the drop by 0.1% only (top run 31):
+# the north-west corner lies beyond the last row of bumps, and the top metals
+# feed it from one side.
 set halo $::top_plan(macros.halo)
 define_pdn_grid -name memories -voltage_domains CORE -macro \
   -cells {fakeram7_64x256 fakeram7_128x64} -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.6
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}

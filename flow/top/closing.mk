@@ -25,8 +25,15 @@ include $(PROJECT_ROOT)/tools/cts.mk
 export CTS_ARGS = $(TOP_CTS_ARGS)
 export TOP_SRAMS = fakeram7_64x256 fakeram7_128x64
 
-# Hold: 10 ps of margin at both corners
-export HOLD_SLACK_MARGIN = 10
+# Hold: 15 ps of margin at both corners on the routed layout, against
+# extracted wires (top_eco.tcl); with 10 ps, sign-off still read -6.9 ps at
+# FF on 124 NoC inputs (top run 30). Before routing the estimates put the west
+# strip's registers up to 80 ps later at the fast corner than extraction
+# does, and repair with that margin padded the NoC inputs by 270 ps at SS,
+# which then missed setup by 50 ps (top run 24). There repair leaves 40 ps
+# of every hold miss for the routed repair to settle.
+export HOLD_SLACK_MARGIN = -40
+export ROUTED_HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # Routing
