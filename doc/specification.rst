@@ -412,7 +412,7 @@ only when a beat is accepted: the output register takes the skid entry or
 the partition's offer, and the skid entry takes the offer whenever it is
 empty and the lane is stalled. A load without a beat is never seen, since
 the valid register stays low, and ``beat_valid``, which leaves a partition
-late in the cycle, then reaches two control registers instead of 283 data
+late in the cycle, then reaches two control registers instead of 281 data
 enables.
 
 Sender credits

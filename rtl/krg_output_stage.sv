@@ -7,7 +7,12 @@
 // skid entry takes the offer whenever it is empty and the lane is stalled. A
 // load without a beat is never seen, because the valid flop stays low. So
 // beat_valid, which leaves a partition late in the cycle, reaches only the
-// two control flops of its lane and not the 283 data enables.
+// two control flops of its lane and not the 281 data enables.
+//
+// A beat's first index is a multiple of four: each partition drives the two
+// low bits of beat_index as constants, from one tie net. They are left
+// unconnected here and mac_index carries zeros in their place, so that no
+// register or wire of the top meets them.
 module krg_output_stage (
   input  logic         clk,
   input  logic         rst_n,
@@ -18,7 +23,9 @@ module krg_output_stage (
   input  logic [511:0] beat_stored,
   input  logic [7:0]   beat_slot,
   input  logic [31:0]  beat_limb,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [63:0]  beat_index,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [3:0]   beat_error,
 
   output logic [3:0]   mac_valid,
@@ -31,7 +38,7 @@ module krg_output_stage (
   output logic [3:0]   mac_error
 );
 
-  localparam int WIDTH = 128 + 128 + 2 + 8 + 16 + 1;
+  localparam int WIDTH = 128 + 128 + 2 + 8 + 14 + 1;
 
   for (genvar p = 0; p < 4; p++) begin : g_lane
     logic             out_valid_q;
@@ -43,13 +50,14 @@ module krg_output_stage (
     logic             advance;
 
     assign in_data = {beat_regen[128*p+:128], beat_stored[128*p+:128], beat_slot[2*p+:2],
-                      beat_limb[8*p+:8], beat_index[16*p+:16], beat_error[p]};
+                      beat_limb[8*p+:8], beat_index[16*p+2+:14], beat_error[p]};
 
     // Ready and valid drop in the first cycle of reset
     assign beat_ready[p] = ~skid_valid_q & rst_n;
     assign mac_valid[p] = out_valid_q & rst_n;
     assign {mac_regen[128*p+:128], mac_stored[128*p+:128], mac_slot[2*p+:2],
-            mac_limb[8*p+:8], mac_index[16*p+:16], mac_error[p]} = out_data_q;
+            mac_limb[8*p+:8], mac_index[16*p+2+:14], mac_error[p]} = out_data_q;
+    assign mac_index[16*p+:2] = 2'b00;
 
     assign accept = beat_valid[p] & beat_ready[p];
     assign advance = ~out_valid_q | mac_ready[p];
