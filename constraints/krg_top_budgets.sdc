@@ -45,3 +45,13 @@ set_input_delay {*}$axi_outside -max 330 $axi_scan_in
 set_input_delay {*}$axi_outside -min 0 $axi_scan_in
 set_output_delay {*}$axi_outside -max 330 $axi_scan_out
 set_output_delay {*}$axi_outside -min 0 $axi_scan_out
+
+# The partitions' reset pins. Their views carry no setup arc for core_rst_n,
+# because the partition's layout constraints leave that pin's setup to its
+# functional mode, so nothing else times the synchronizer's wire down the
+# column. Unbuffered, it missed the partitions' reset registers by up to
+# 180 ps at SS in flat timing (checks run 3). Its data path stays within
+# 300 ps; with the top's registers clocked some 60 ps after the partitions'
+# own, that leaves the partitions' reset registers about 250 ps.
+set_max_delay -ignore_clock_latency 300 -from [get_pins {u_core_reset.stage2_q*/CLK}] \
+  -to [get_pins {u_partition*/core_rst_n}]
