@@ -2,6 +2,11 @@
 include = ["signoff/krg_top.limits.toml", "signoff/krg_top.sources.toml"]
 design = "designs/krg_top.json"
 
+# axi_clk is core_clk divided by two outside the block, rising edges aligned
+# (doc/interface.rst, Clocks and resets), and the constraints time the paths
+# between them as single-cycle paths
+related_clocks = [["axi_clk", "core_clk"]]
+
 [vars]
 partition = "build/krg_partition/abstract"
 
@@ -76,3 +81,19 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "constant_output"
 names = ["mac_index[0]", "mac_index[1]", "mac_index[16]", "mac_index[17]", "mac_index[32]", "mac_index[33]", "mac_index[48]", "mac_index[49]"]
 reason = "beats carry four consecutive coefficients, so the index of the first is a multiple of four; the interface keeps the full 16-bit index per lane"
+
+# The reset pins are asynchronous; each reaches only the first stage of a
+# two-flop synchronizer in its own clock
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+reason = "asynchronous reset pins, each into a two-flop synchronizer of its own clock (rtl/krg_reset_sync.sv)"
+
+# In functional mode scan_en holds every chain still, so the partitions' scan
+# inputs are never captured; in shift mode they are timed at scan_clk
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_partition*.scan_in"]
+modes = ["func"]
+reason = "scan data, captured only in shift mode, where scan_clk times it; scan_en is 0 in functional mode"
