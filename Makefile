@@ -75,7 +75,7 @@ checks: layout
 	python3 scripts/slvt_share.py build/krg_partition/3_place.def
 	python3 scripts/slvt_share.py build/krg_top/3_place.def
 
-ci: lint test-model bench mutants layout early checks equiv routed
+ci: lint test-model bench coverage mutants layout early checks equiv routed
 
 # Every level from a clean checkout to GDS, every check, then the own scripts
 signoff: layout
