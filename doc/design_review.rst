@@ -6,8 +6,10 @@ open to doubt, with what we changed and the test or run that shows the change
 works. Bench runs are named as in *Duvetyn-KRG specification*, Verification
 plan. Every bench run named here passes in the sign-off command's bench check
 at both levels, and both protocol models run without error. The top's port
-skew (R14) and its sign-off timing (R17) have not been judged yet, because the
-top is not routed; the README's targets table says where they stand.
+skew (R14) and its sign-off timing (R17) are judged in the top's whole
+sign-off run, and both still miss; the README's targets table and
+``signoff/pending`` say by how much. R22 to R26 came from the routed top's
+sign-off and flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +196,44 @@ top is not routed; the README's targets table says where they stand.
        waits beside it. Latency grows from 40 to 41 cycles, within 44, and the
        slot busy window from 8 to 9 cycles.
      - latency (``job_latency_cycles`` 41); the top's global route timing.
+   * - R22
+     - The reset synchronizers' test bypass multiplexer was merged by
+       synthesis into an OA222 whose consensus term kept ``core_rst_n``
+       timed to every strip reset register with ``test_mode`` at 0: the
+       top's worst setup path, -138.9 ps.
+     - High
+     - The top's synchronizers have no bypass. Every reset is synchronous
+       and both stages are scan flops, so the chains set the reset in test.
+     - reset_core, reset_both, reset_axi; the top's sign-off slack (top run
+       23 in the run records).
+   * - R23
+     - The partitions' ``beat_valid``, late in the cycle, reached the 283
+       data enables of each output lane through the accept term (-59 ps).
+     - Medium
+     - The output stage's data registers load on advance alone; a load
+       without a beat is never shown, because the valid register stays low.
+     - Every top bench run checks each beat at the MAC link; top run 23.
+   * - R24
+     - The sequencer's issued job registers sat behind a clock gate whose
+       enable was the issue decision itself (-67.5 ps at the gate).
+     - Medium
+     - They follow the queue head every cycle; only their value in the
+       cycle after an issue is read.
+     - workload, latency (41 cycles); top run 30.
+   * - R25
+     - Each partition drives the two constant low bits of ``beat_index``
+       from one tie net, which the top's layout check traced as shorts
+       between the top's wires on those pins.
+     - Medium
+     - The top leaves those pins unconnected and drives ``mac_index``'s low
+       two bits of each lane at 0.
+     - The top's LVS check (top run 35); the benches check ``mac_index``.
+   * - R26
+     - The partitions' views carry no setup arc for ``core_rst_n``, so the
+       top never timed the synchronizer's wire down the column: flat timing
+       read -180 ps at the southern partition's reset register.
+     - High
+     - The top's constraints bound that wire's data path at 300 ps, so
+       repair buffers it.
+     - Flat timing (checks run 3 in the run records).
+

@@ -26,3 +26,17 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 21,top,final,-163.2,-18650,6.2,0,0,6338,48081,ECO on the routed database; -33.5 ps without the reset bypass; clock slew and hold met; port skew and IR at the job queue SRAM fail
 22,top,final,-138.9,-11950,-3.7,0,0,,,rebuilt over the regridded partition; reset bypass, clock gate enable and output skid enables miss; port skew and SRAM drop fail
 8,partition,final,21.8,0.0,8.1,0,0,,79197,denser M5 grid; drop 0.558%; whole sign-off PASS
+23,top,final,-14.1,-100.3,-12.8,0,,,,reset synchronizers without bypass; output stage loads on advance; sequencer target off clock gates; shift hold misses at the reset pins; port skew 66.5 ps
+24,top,final,-50.7,-8548,-5.4,0,,,,SRAM M5 straps; reset pins' hold timed; own reset registers for job port and NoC (taken back); NoC inputs padded 270 ps before routing
+25,top,final,-25.0,,-66.0,0,,,,hold repaired on the routed layout only; repair stops 66 ps short; flow figures; taken back
+26,top,final,-53.3,-4110,-18.8,0,,,,clock trunks on M6 and M7 only; NoC spread 104 ps; taken back
+27,top,grt,,,,5% of die,,,,issued job registers off clock gates by synthesis setting; placement wire 480000 to 657000 um; global route overflow; taken back
+28,top,final,-157.9,-1717.7,-142.6,0,,,,early port registers delayed on the routed layout: spread 51 ps but hold lost; flow figures; taken back
+29,top,final,-67.5,-1180,-1.1,0,,,,reset registers of run 24 taken back; hold before routing leaves 40 ps of each miss; issue decision misses at a clock gate
+30,top,final,-6.3,-13.9,-6.9,0,,,,issued job registers follow the head every cycle; IR 1.93/2.06%; NoC inputs only
+31,top,final,-31.5,-3245,-4.3,0,,,,SRAM M6 straps as well: IR 1.91/1.97%; taken back
+32,top,final,-13.2,-143,-20.9,0,,,,bound on the synchronized reset's wire to the partitions; flat reset misses gone
+33,top,final,-206.1,-45170,15.6,0,,,,hold repaired in a fast-corner session: hold met but setup lost; taken back
+34,top,final,-14.0,-137,-20.2,0,,,,routed hold margin 25 ps: no change; taken back
+35,top,final,-78.4,-8702,-14.1,0,,,,partitions' constant low index bits left unconnected (LVS shorts); whole sign-off run
+36,top,final,-73.5,-11940,-43.2,0,,,,NoC inputs held out of hold repair before routing; taken back
