@@ -82,6 +82,19 @@ what = "constant_output"
 names = ["mac_index[0]", "mac_index[1]", "mac_index[16]", "mac_index[17]", "mac_index[32]", "mac_index[33]", "mac_index[48]", "mac_index[49]"]
 reason = "beats carry four consecutive coefficients, so the index of the first is a multiple of four; the interface keeps the full 16-bit index per lane"
 
+# Inputs that the interface ignores (doc/interface.rst): the descriptor's
+# reserved bits, the AXI protection fields and the write strobes
+[[allow]]
+what = "unread_input"
+names = ["job_desc[6]", "job_desc[7]", "job_desc[22]", "job_desc[23]", "job_desc[24]", "job_desc[25]", "job_desc[26]", "job_desc[27]", "job_desc[28]", "job_desc[29]", "job_desc[30]", "job_desc[31]", "job_desc[49]", "job_desc[50]", "job_desc[51]", "job_desc[52]", "job_desc[53]", "job_desc[54]", "job_desc[55]", "job_desc[56]", "job_desc[57]", "job_desc[58]", "job_desc[59]", "job_desc[60]", "job_desc[61]", "job_desc[62]", "job_desc[63]", "axi_awprot[0]", "axi_awprot[1]", "axi_awprot[2]", "axi_arprot[0]", "axi_arprot[1]", "axi_arprot[2]", "axi_wstrb[0]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "reserved descriptor bits, AXI protection fields and write strobes are ignored by the interface: every write is a whole word"
+
+# The slave answers OKAY (00) or SLVERR (10), never EXOKAY or DECERR
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "responses are OKAY or SLVERR only, so the low bit of each response is always 0"
+
 # The reset pins are asynchronous; each reaches only the first stage of a
 # two-flop synchronizer in its own clock
 [[crossing]]
