@@ -802,3 +802,14 @@ no unknown ready or valid output after either reset.
      - Second configuration at ``CORES = 3``, with the short_limbs and
        bad_descriptors stimulus.
      - Slot mapping ``(k div 4) mod 3``, 42-row regions, ``CONFIG``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``c84ca01`` (2026-12-26), the last of the changes
+that the first full pass through layout and sign-off called for: the reset
+synchronizers without a test bypass, the output stage's loading and its
+constant index bits, and the sequencer's issued job registers (design review
+R22 to R25; reports in the run records, top runs 23 to 35). Any later change
+to ``rtl/`` needs a reason from a report, a review finding or a failing test,
+named in its commit and recorded in ``runs/``.
