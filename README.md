@@ -12,38 +12,48 @@ level, built for ASAP7 at 1.5 GHz.
 ![Top level after routing: four partitions in a column, the SRAMs in the north strip, M9 power pairs under the bump columns](runs/top_final.png)
 
 The design is **not signed off**. Both levels are routed at full size with no
-router violations. The partition gave SIGNOFF PASS in a whole run of the
-sign-off command; the top misses setup, port skew and IR drop, as
-`signoff/pending` lists and the table below shows, and its whole sign-off run
-has not been made.
+router violations and have GDS. The partition gave SIGNOFF PASS in a whole run
+of the sign-off command. The top's whole run gives SIGNOFF FAIL: setup,
+shift-mode hold, port skew, clock slew at two pins, IR drop at one SRAM, DRC
+(M9 strap width, and M4 at the partitions' register file pins, which the
+partition's own sampled run did not reach) and LVS (a tie net shared by two
+partition pins). Each miss stands in `signoff/pending` with its figure and
+cause, and the table below gives it.
+
+**RTL freeze**: the RTL is frozen at commit `c84ca01` (2026-12-26). Later
+changes to `rtl/` need a reason from a report, a review finding or a failing
+test, named in the commit and recorded in `runs/`
+(*Duvetyn-KRG specification*, RTL freeze).
 
 ## Targets
 
 Partition figures come from the sign-off command's whole run on the partition
-(record `runs/partition_09_signoff.rst`); top figures from its `--only
-routing,slack,clocks,electrical,power,ir` run on the routed top (record
-`runs/top_08_signoff.rst`); bench figures from `signoff run --only bench` on
-`krg_top`. All from the RTL, constraints and layout scripts of commit `d93b86c`, which later commits leave unchanged.
+(partition run 8, record `runs/partition_09_signoff.rst`, layout unchanged
+since); top figures from its whole run on the top (top run 35, record
+`runs/top_10_signoff.rst`, RTL, constraints and layout scripts of commit
+`6f6f814`, which later commits leave unchanged); bench figures from the same
+top run.
 
 | Target | Specification | Partition | Top |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 20 ps uncertainty (666.67 ps) | slack >= 0 | +21.8 ps | -138.9 ps (reset bypass); -69 ps otherwise |
-| Placed setup at SS, before the first full pass | >= -33 ps (5% of the period) | +29.5 ps (partition run 7) | -6.9 ps (top run 7) |
-| Hold, every corner and mode | slack >= 0 | +8.1 ps | +7.6 ps in func; -3.7 ps in shift at FF (25 endpoints) |
-| Port registers near the mean clock arrival (5% of the period) | <= 33.3 ps | 23 ps | 59.8 ps on core_clk at SS |
-| Clock-pin slew at TT | <= 60 ps | 42.6 ps | 45.3 ps |
-| Static IR drop at the workload | partition 0.6%, top 1.8% | 0.558% | 2.35% (job queue SRAM pins only) |
-| Router violations, DRC markers | 0 | 0, 0 | 0, not run |
-| Cells after synthesis | planned 140,000 and 60,000 (1.5x allowed) | 79,197 | 20,799 |
-| SLVT share (placed) | <= 28% of cells | 4.4% | 3.6% |
+| Setup at SS, 5% OCV, 20 ps uncertainty (666.67 ps) | slack >= 0 | +21.8 ps | -78.4 ps (478 endpoints); outputs -31.5 ps |
+| Hold, every corner and mode | slack >= 0 | +8.1 ps | met in func; -14.1 ps in shift at FF (132 NoC inputs) |
+| Port registers near the mean clock arrival (5% of the period) | <= 33.3 ps | 23 ps | 39.9 ps on core_clk at SS; met at TT and FF |
+| Clock-pin slew at TT | <= 60 ps | 42.6 ps | 64.0 ps at 2 pins |
+| Static IR drop at the workload | partition 0.6%, top 1.8% | 0.558% | 2.04% (job queue SRAM only) |
+| Router violations | 0 | 0 | 0 |
+| DRC (sampled windows) | 0 | 0 (partition run 8's sample) | 400: M9 strap width, M4 at the register file pins |
+| LVS | clean | pass | 4 shorts (partition tie net on two pins) |
+| Cells after synthesis | planned 140,000 and 60,000 (1.5x allowed) | 79,197 | 20,210 |
+| SLVT share (placed) | <= 28% of cells | 4.4% | 4.0% |
 | Starting utilization | 58% | 58% (63% final) | |
 | Candidates per 1,000 cycles (workload) | >= 28,000 | 7,000 (four cores) | 28,000 |
 | Coefficients per 1,000 cycles (workload) | recorded | 3,521 | 13,973 |
 | Job to first beat | <= 44 cycles | | 41 |
-| Power at the workload (TT) | estimate 250 mW for the block | 126.6 mW | 38.4 mW of its own; 545 mW in all |
-| Coverage (lines, branches) | >= 90% | 99.7%, 98.6% | not run |
-| Mutants caught (all, control) | >= 85%, 70% | 93%, 90% | pass |
-| Own checks on the final netlists | pass | equivalence, scan shift (8 of 8 chains) pass | equivalence, scan shift (36 of 36 chains) pass; flat timing fails (`runs/checks_02_flat_timing.rst`) |
+| Power at the workload (TT) | estimate 250 mW for the block | 126.6 mW | 34.1 mW of its own; 540 mW in all |
+| Coverage (lines, branches) | >= 90% | 99.7%, 98.6% | 99.6%, 99.0% |
+| Mutants caught (all, control) | >= 85%, 70% | 93%, 90% | 90%, 95% |
+| Own checks on the final netlists | pass | equivalence, scan shift (8 of 8 chains) pass | equivalence and scan shift (36 of 36 chains) pass on top run 35; flat timing fails (`runs/checks_03_flat_timing.rst`) |
 
 Every figure names the run that made it; the table of runs is
 `runs/runs.csv`.
@@ -76,9 +86,9 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-It lints the RTL, tests the reference model, runs both levels' testbenches
-and mutants through `signoff run --only lock,design,bench` and `--only
-mutants`, takes both levels at full size through detailed routing (the top
+It lints the RTL, tests the reference model, runs both levels' testbenches,
+coverage and mutants through `signoff run --only lock,design,bench`, `--only
+coverage` and `--only mutants`, takes both levels at full size through detailed routing (the top
 also through its routed ECO stage), runs `signoff run --early` on each placed
 DEF, holds the placed layouts to their floorplan, scan and SLVT targets, proves
 each level's final netlist equal to its RTL, and judges the routed layouts with
@@ -89,6 +99,10 @@ Other targets: `make model` (protocol models, outside CI), `make unit`,
 `make layout`, `make scan-sim` and `make flat-timing` (own checks on the final
 netlists), `make signoff` (every level from a clean checkout to GDS, every
 check of the sign-off command, then the own checks).
+
+Where the sign-off command reads the specification's locked limits beside
+the checkout and finds none, its `lock` check prints N/A; it compares them in
+the project's own checkout.
 
 The sign-off command `signoff` is the project's sign-off and is used as
 installed. Its checks are not repeated here. The project's own scripts cover
