@@ -36,6 +36,10 @@ order. The host then writes the primes, commits the seeds and checks
 
 Either reset may also be used alone.
 
+In test, the reset synchronizers are scan flops like every other register and
+have no bypass: ATPG sets the synchronized resets through the chains, and the
+tester drives the reset pins at ``scan_clk`` like any other input.
+
 .. list-table::
    :header-rows: 1
 
