@@ -31,3 +31,9 @@ uncertainty_ns = [0.008, 0.020]
 # Stored-half window macros, as given for the drop analysis.
 [power]
 macro_mw.fakeregfile_128x64 = 4.0
+
+# Outline: a 3:2 rectangle at 58% starting utilization, 201 x 134 um
+# (specification, Area), with 0.2% for rounding to the site grid.
+[[goal]]
+figure = "die_area_um2"
+max = 27000

@@ -77,3 +77,10 @@ figure = "bench_coefficients_per_kilocycle"
 [[goal]]
 figure = "bench_job_latency_cycles"
 max = 44
+
+# Outline: four partitions of 201 x 134 um in a column with 10 um channels,
+# and the top's north, west and east strips, 239.4 x 625.9 um
+# (specification, Area).
+[[goal]]
+figure = "die_area_um2"
+max = 150000
