@@ -40,6 +40,7 @@ export MACRO_ROWS_HALO_Y = 2
 export MACRO_BLOCKAGE_HALO = 2
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(PARTITION_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_via_widths.tcl
 
 # Routing layers M2 to M6; pins on M4 and M6 east and west, M5 north and south
 export MIN_ROUTING_LAYER = M2
@@ -55,7 +56,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
 export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_SL
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_place.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/group_buffers.tcl
+export PRE_DETAIL_PLACE_TCL = $(PARTITION_FLOW)/detail_place.tcl
 export SCAN_CHAINS = 8
 
 # Repair at both corners

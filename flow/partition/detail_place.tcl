@@ -1,0 +1,3 @@
+# Before detailed placement
+source $::env(PROJECT_ROOT)/flow/scripts/port_ties.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/group_buffers.tcl
