@@ -21,7 +21,7 @@ foreach net [$block getNets] {
   set pin [[$tie getMTerm] getName]
   foreach port [lrange $ports 1 end] {
     set name [regsub -all {[\[\]]} [$port getName] _]
-    set tie_net [odb::dbNet_create $block "${name}_tie"]
+    set tie_net [odb::dbNet_create $block "${name}_tie_net"]
     set cell [odb::dbInst_create $block $master "${name}_tie"]
     [$cell findITerm $pin] connect $tie_net
     set box [$port getBBox]
