@@ -11,6 +11,7 @@ all: layout
 include flow/flow.mk
 include flow/top.mk
 include flow/checks.mk
+include flow/power.mk
 
 RTL_FILES := $(TOP_RTL)
 CELL_MODELS := tests/unit/ICGx1_ASAP7_75t_R.sv

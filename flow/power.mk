@@ -1,0 +1,94 @@
+# Package plan of the top's grid, and the static drop at 1.25 times the workload
+#
+#   make strap-plan         bumps, M8 and M9 straps, via arrays, feed points and partition pins of the routed top
+#   make strap-plan-check   that table against the routed grid, the plan and the sign-off feed points
+#   make ir-maps            drop maps of both levels, scaled from the sign-off voltage tables
+#   make ir-combine         both levels' drops added at each partition instance, and their maps
+#
+# Every input is a variable, so that a copy of the build can stand in for it.
+
+FLOW_HOME ?= /opt/orfs/flow
+POWER_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+POWER_WORK ?= $(abspath build/top)
+POWER_OPENROAD ?= openroad -python -exit -no_init
+
+# Routed top, the partition's abstract and the plan both were built from
+POWER_DEF ?= $(abspath build/krg_top/6_final.def)
+POWER_PARTITION_LEF ?= $(abspath build/krg_partition/abstract/krg_partition.lef)
+POWER_LEFS ?= $(POWER_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(POWER_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(POWER_PARTITION_LEF) $(POWER_PLATFORM)/lef/fakeram7_64x256.lef $(POWER_PLATFORM)/lef/fakeram7_128x64.lef
+POWER_PLAN_SCRIPT ?= flow/scripts/top_plan.py
+POWER_SOURCES ?= signoff/krg_top.sources.toml
+
+# Strap plan
+STRAP_PLAN ?= $(POWER_WORK)/strap_plan.csv
+STRAP_PLAN_JSON ?= $(POWER_WORK)/strap_plan.json
+STRAP_PLAN_ARGS = --def $(POWER_DEF) --lef $(POWER_LEFS) --plan $(STRAP_PLAN_JSON) --sources $(POWER_SOURCES)
+
+# The layout is not a prerequisite here: its rule in top.mk would rebuild it
+define power_plan_json
+@test -f $(POWER_DEF) || { echo "$@: no routed top at $(POWER_DEF): make top-final first"; exit 1; }
+mkdir -p $(dir $(STRAP_PLAN)) $(dir $(STRAP_PLAN_JSON))
+python3 $(POWER_PLAN_SCRIPT) --partition-lef $(POWER_PARTITION_LEF) --platform $(POWER_PLATFORM) \
+  --json $(STRAP_PLAN_JSON)
+endef
+
+# OpenROAD's banner and read messages stay in the log
+POWER_QUIET = grep -vE '^(\[INFO|OpenROAD |Features |This program|Components of|\[WARNING ORD-0039)'
+
+.PHONY: strap-plan strap-plan-check ir-maps ir-combine
+
+strap-plan:
+	$(power_plan_json)
+	$(POWER_OPENROAD) scripts/strap_plan.py $(STRAP_PLAN_ARGS) --out $(STRAP_PLAN) \
+	  > $(basename $(STRAP_PLAN)).log 2>&1; status=$$?; $(POWER_QUIET) $(basename $(STRAP_PLAN)).log; exit $$status
+
+strap-plan-check:
+	$(power_plan_json)
+	$(POWER_OPENROAD) scripts/strap_plan_check.py $(STRAP_PLAN_ARGS) --table $(STRAP_PLAN) \
+	  > $(basename $(STRAP_PLAN))_check.log 2>&1; status=$$?; $(POWER_QUIET) $(basename $(STRAP_PLAN))_check.log; \
+	  exit $$status
+
+# Drop at 1.25 times the workload. Static drop scales with the current, so
+# the workload run's tables are scaled. Name the runs that wrote the tables.
+IR_TOP ?= $(abspath build/signoff/krg_top/ir)
+IR_PARTITION ?= $(abspath build/signoff/krg_partition/ir)
+IR_TOP_RUN ?= top run 35
+IR_PARTITION_RUN ?= partition run 8
+IR_SCALE ?= 1.25
+IR_LIMIT_PCT ?= 3.0
+IR_WORK ?= $(POWER_WORK)/ir125
+IR_MAP_DIR ?= $(IR_WORK)
+
+# Full red at each level's own share of the drop, scaled the same way
+ir_share = $(shell python3 -c "import tomllib; \
+  print(round(tomllib.load(open('signoff/$(1).limits.toml', 'rb'))['limits']['ir_drop_pct'] * $(IR_SCALE), 4))")
+
+# $(1) level, $(2) tables, $(3) run, $(4) net, $(5) options
+define ir_map
+python3 scripts/ir_map.py $(2)/$(4).voltage.csv $(IR_MAP_DIR)/ir125_$(1)_$(shell echo $(4) | tr A-Z a-z).png \
+  $(5) --scale $(IR_SCALE) --limit-pct $(call ir_share,krg_$(1)) \
+  --title "krg_$(1) $(4) at $(IR_SCALE) x the workload: the drop of $(3) scaled by $(IR_SCALE), full red at $(call ir_share,krg_$(1))%"
+endef
+
+ir-maps:
+	mkdir -p $(IR_MAP_DIR)
+	$(call ir_map,top,$(IR_TOP),$(IR_TOP_RUN),VDD,--bin-um 2)
+	$(call ir_map,top,$(IR_TOP),$(IR_TOP_RUN),VSS,--bin-um 2 --ground)
+	$(call ir_map,partition,$(IR_PARTITION),$(IR_PARTITION_RUN),VDD,)
+	$(call ir_map,partition,$(IR_PARTITION),$(IR_PARTITION_RUN),VSS,--ground)
+
+ir-combine:
+	mkdir -p $(IR_WORK) $(IR_MAP_DIR)
+	rm -f $(IR_WORK)/*.combined.csv
+	python3 scripts/ir_combine.py --top-ir $(IR_TOP) --partition-ir $(IR_PARTITION) --def $(POWER_DEF) \
+	  --partition-lef $(POWER_PARTITION_LEF) --scale $(IR_SCALE) --limit-pct $(IR_LIMIT_PCT) --out $(IR_WORK); \
+	status=$$?; \
+	for net in VDD VSS; do \
+	  test -f $(IR_WORK)/$$net.combined.csv || continue; \
+	  python3 scripts/ir_map.py $(IR_WORK)/$$net.combined.csv $(IR_MAP_DIR)/ir125_combined_$$(echo $$net | tr A-Z a-z).png \
+	    $$( [ $$net = VSS ] && echo --ground ) --bin-um 2 --limit-pct $(IR_LIMIT_PCT) \
+	    --title "krg_top and krg_partition $$net added at $(IR_SCALE) x the workload ($(IR_TOP_RUN), $(IR_PARTITION_RUN)), full red at $(IR_LIMIT_PCT)%" || status=1; \
+	done; \
+	exit $$status
