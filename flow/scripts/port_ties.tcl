@@ -19,7 +19,11 @@ foreach net [$block getNets] {
   set master [[$tie getInst] getMaster]
   set core [$block getCoreArea]
   set pin [[$tie getMTerm] getName]
-  foreach port [lrange $ports 1 end] {
+  # The port that shares the net's name keeps it, or the netlist would drive
+  # that name twice
+  set keep [lsearch -exact [lmap port $ports {$port getName}] [$net getName]]
+  if {$keep < 0} { set keep 0 }
+  foreach port [lreplace $ports $keep $keep] {
     set name [regsub -all {[\[\]]} [$port getName] _]
     set tie_net [odb::dbNet_create $block "${name}_tie_net"]
     set cell [odb::dbInst_create $block $master "${name}_tie"]
