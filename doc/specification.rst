@@ -19,8 +19,9 @@ single-port macro. A job accepted while the queue is empty bypasses the macro
 straight to the head. The sequencer numbers jobs from 0 after ``core_rst_n``
 and sends job k to partition ``k mod 4``, slot ``(k div 4) mod CORES``. At
 dispatch it reads the seed table and the prime table, derives the width w and
-mask of the prime, and drives the dispatch bus, which is two register stages
-long. The sequencer keeps the ``DISPATCHED`` count.
+mask of the prime, and drives the dispatch bus: a register stage shared by
+the four partitions, then a row stage of its own beside each partition. The
+sequencer keeps the ``DISPATCHED`` count.
 
 Each slot of a partition has one SHAKE128 core, which holds its current job
 and a next-job register. The core loads the padded SHAKE128 block through the
@@ -128,6 +129,10 @@ state is reset. Data registers and macros keep whatever they held.
 Every ready and valid output is its register ANDed with the inverse of the
 synchronized reset, both from flops. A registered ready alone would stay high
 in the first cycle of reset and accept a transfer that is then lost.
+``noc_ready`` has no flow control of its own. Its two flops, a ready register
+and a reset register, stand beside the pin and both load from the
+synchronizer, in step with the strip registers, so ``noc_ready`` falls and
+rises in the same cycles as the rest of the core domain.
 
 ``core_rst_n`` alone empties the core domain. Jobs queued or in flight are
 dropped, numbering restarts at job 0, every region's credits return to its
@@ -364,24 +369,75 @@ Partition ports
      - south
      - Scan chain outputs, tied low in the RTL and stitched after placement.
 
-The top adds the four ``core_squeezes`` counts into ``PERMUTATIONS``.
+The top registers each partition's ``dispatch_ready`` bits and
+``core_squeezes`` count once more in a row stage beside the partition, and
+again mid-column on their way to the sequencer. It adds the four counts into
+``PERMUTATIONS``, which therefore lags the cores by a few cycles.
 
 Dispatch protocol
 -----------------
 
 The sequencer sends a job to a slot only when it knows the slot's next-job
-register to be empty. ``dispatch_ready`` is registered in the partition and
-again in the top, so a dispatched slot reads as ready for a few cycles after
-its dispatch. The sequencer therefore treats a slot as busy for a fixed number
-of cycles after dispatching to it, at least the round trip from its dispatch
-register to the partition's ready register and back. A job enters the slot's
-next-job register whether it is good or bad. The core takes it from there in
-job order: a good job starts a limb, and a bad one only writes its tag.
+register to be empty. ``dispatch_ready`` is registered in the partition, in
+the row stage beside it and again in the top, so a dispatched slot reads as
+ready for a few cycles after its dispatch. The sequencer therefore treats a
+slot as busy for a fixed number of cycles after issuing to it,
+``BUSY_CYCLES`` = 11, at least the round trip from the issue to the
+partition's ready register and back. A job enters the slot's next-job register
+whether it is good or bad. The core takes it from there in job order: a good
+job starts a limb, and a bad one only writes its tag.
+
+The round trip of a job issued in cycle t, with the seed table's read in that
+cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Holds the job or shows it from
+   * - Seed table read register, then its data register
+     - t+1, t+2
+   * - Sequencer decide register, then dispatch register
+     - t+3, t+4
+   * - Shared bus stage
+     - t+5
+   * - Row stage beside the partition
+     - t+6
+   * - Partition input register (the slot's ``job_valid``)
+     - t+7
+   * - Slot's next-job register full, its ready register low
+     - t+8
+   * - Partition's ``dispatch_ready`` register low
+     - t+9
+   * - Row ready register low
+     - t+10
+   * - ``slot_ready`` low in the sequencer
+     - t+11
+
+The busy bit is high from t+1 to t + ``BUSY_CYCLES``, so the window must be at
+least 10 cycles, and 11 leave a cycle of margin. The two row stages added two
+cycles to the window, which was 9. The window costs nothing: a slot whose core
+takes the job at once shows ready again in t+12, which is when an 11-cycle
+window ends. With three or four cores a slot's issues are at least 12 cycles
+apart anyway (one issue a cycle, every ``4 x CORES``-th job). With two cores
+they can be 8 apart, and there the window is what keeps a second job out of a
+full next-job register. The dispatch round trip model checks this (Protocol
+model).
 
 The sequencer dispatches in job order, so a job whose slot is busy holds back
 every later job. It reads the seed and prime entries in the cycle of dispatch,
 and a job uses them as they stand then. A seed commit takes the seed table's
 single port ahead of the sequencer, which then reads one cycle later.
+
+The seed table takes a commit by copying the staged index and seed into write
+registers beside the macro. In the next cycle the commit has the port and the
+macro is written from these registers, and the acknowledge rises in the cycle
+after the write. Only these registers drive the macro's write data and, in a
+write, its address, so the paths that need padding for the macro's 50 ps hold
+at every corner are short ones beside it. The entry's valid bit is set with
+the write, so a read in the cycle that takes the commit returns the old entry
+with its old valid bit. A core reset in the write cycle suppresses the write,
+and one before the acknowledge ends the commit in SLVERR (Clocks and resets).
 
 Window, merger and output path
 ------------------------------
@@ -503,9 +559,10 @@ Latency
 
 From the job handshake to the first ``mac_valid``, with an empty queue, a free
 slot, the stored beat in the window and no rejected word, the limit is 44
-cycles. The RTL takes 41. The prime table's read has a cycle of its own,
-because the table spans the north strip, and the merger's pairing stage writes
-the partition's output register directly:
+cycles. The RTL takes 42. The prime table's read has a cycle of its own,
+because the table spans the north strip, the dispatch bus has a row stage
+beside each partition, and the merger's pairing stage writes the partition's
+output register directly:
 
 .. list-table::
    :header-rows: 1
@@ -516,8 +573,9 @@ the partition's output register directly:
      - 2
    * - Sequencer, seed table read, prime lookup
      - 4
-   * - Dispatch bus to the partition, next-job register
-     - 3
+   * - Dispatch bus (shared and row stages), partition input register,
+       next-job register
+     - 4
    * - Load, then 24 rounds
      - 25
    * - Squeeze buffer and sampler (four words at two a cycle)
@@ -527,7 +585,7 @@ the partition's output register directly:
    * - Top output register
      - 1
    * - Total
-     - 41
+     - 42
 
 The load takes its own cycle ahead of the first round. The bench prints
 ``job_latency_cycles``.
@@ -614,7 +672,9 @@ north end, with 10 um channels between them.
        sequencer
    * - West strip
      - 20 um wide
-     - NoC ingress, lane skid buffers, job port, dispatch bus, clock entry
+     - NoC ingress with ``noc_ready``'s flops, lane skid buffers, job port,
+       dispatch bus, a row stage beside each partition (dispatch in, ready
+       bits and squeeze count out), clock entry
    * - Partition column
      - 201 x 566 um (4 x 134 + 3 x 10)
      - ``u_partition0`` to ``u_partition3``, north to south
@@ -681,7 +741,8 @@ Risks
      - Global route and placed timing of the partition.
    * - The dispatch bus carries about 320 bits to four partitions along a
        520 um column.
-     - Placed timing of the top.
+     - Placed timing of the top. The shared stage and the row stage beside
+       each partition split the column.
    * - The grid must hold 2.4% while sixteen cores permute at once.
      - Static IR analysis at the workload's power.
 
@@ -690,13 +751,15 @@ Protocol model
 
 The ordering rules are the main protocol of the block: jobs to slots, stored
 beats in job and index order per slot, credits per region, and dispatch
-against the window. They are model-checked in Murphi with two models. The
+against the window. They are model-checked in Murphi with two models, and
+the dispatch round trip with a third. The
 protocol model covers the sequencer, the slots' next-job registers and tag
 FIFOs, the sender's credits under its stated policy, and bad jobs with their
 discarded beats. The window pipeline model covers the window's write and read
-in the same cycle, the merger and the credit return.
+in the same cycle, the merger and the credit return. The round trip model
+follows one slot's dispatch loop cycle by cycle.
 
-Both models run with ``make model`` (Rumur) and find no error.
+All three models run with ``make model`` (Rumur) and find no error.
 
 .. list-table::
    :header-rows: 1
@@ -722,14 +785,24 @@ Both models run with ``make model`` (Rumur) and find no error.
      - No row read in or before the cycle of its write, no overwrite before a
        read, credits equal to rows read or dropped, no beat lost while
        ``beat_ready`` is low, no overflow of the merger's output buffer.
+   * - Dispatch round trip
+     - One slot, cycle by cycle as the RTL has it, with an issue offered and
+       the next job taken or not in every cycle
+     - 27
+     - A job reaches the slot only when its next-job register is empty, and
+       the busy window adds no wait to the round trip.
 
 Each model was seen to fail with a fault switched on (a sender that ignores
 credits, a sequencer that ignores ready, a merger that reads a row in the cycle
-of its write, a merger that ignores the room downstream). The models leave out
-resets, the second partition, the distributor's and output stage's registers,
-and the cores' timing. The sequencer's busy window was derived by hand from the
-RTL instead: a slot dispatched in cycle t reads busy from t + 9, so the window
-must be at least 8 cycles, and the RTL uses 9.
+of its write, a merger that ignores the room downstream, a sequencer that
+ignores its busy window). The first two models leave out resets, the second
+partition, the distributor's and output stage's registers, and the cores'
+timing. The round trip model takes the loop's stages as constants, seven from
+the issue to the slot's ``job_valid`` and three from the slot's ready register
+to ``slot_ready``, with ``BUSY_CYCLES`` as in the RTL. It passes at 10 and 11,
+fails at 9 with a second job arriving at a full next-job register, and fails
+its cover at 12. With the stages of before the row stages (six and two) it
+passes at 8 and fails at 7, the bound that had been derived by hand.
 
 Verification plan
 -----------------
@@ -763,7 +836,7 @@ no unknown ready or valid output after either reset.
        ``coefficients_per_kilocycle`` recorded, no permutation hold.
    * - latency
      - One job into an idle block with its stored beat already sent.
-     - ``job_latency_cycles`` at most 44 (41 expected).
+     - ``job_latency_cycles`` at most 44 (42 expected).
    * - fast_prime_backpressure
      - q = 0x3FFC0001 (almost every word kept), ``mac_ready`` low in bursts.
      - Holds fire and no squeeze word is lost.
@@ -813,3 +886,10 @@ constant index bits, and the sequencer's issued job registers (design review
 R22 to R25; reports in the run records, top runs 23 to 35). Any later change
 to ``rtl/`` needs a reason from a report, a review finding or a failing test,
 named in its commit and recorded in ``runs/``.
+
+Changed since the freeze, for setup misses at SS that the layout cannot fix
+(top run 35, ``runs/top_10_signoff.rst`` and ``runs/top_09_timing.rst``;
+flat timing, checks run 3): the row stages beside each partition for the
+dispatch bus, the ready bits and the squeeze counts (``BUSY_CYCLES`` 9 to 11,
+latency 41 to 42 cycles), the seed table's write registers, and
+``noc_ready``'s own flops in the distributor.

@@ -29,5 +29,6 @@ check() {
 # Stuck, not stuttering: the finished state idles on purpose
 check krg_protocol --deadlock-detection stuck || status=1
 check krg_window || status=1
+check krg_dispatch --deadlock-detection stuck || status=1
 
 exit $status

@@ -3,11 +3,14 @@
 // The NoC word is captured every cycle straight from the pins and counts as
 // a transfer only if noc_ready was high in that cycle. Lane p feeds partition
 // p, and each partition's credit pulses are registered on their way out.
+// noc_ready comes from a register pair of its own, loaded from the reset
+// synchronizer, so that both flops can stand beside the pin.
 module krg_distributor #(
   parameter int CORES = krg_pkg::CORES
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         sync_rst_n,
   input  logic         ready_last,
 
   input  logic         noc_valid,
@@ -25,15 +28,23 @@ module krg_distributor #(
   // verilator lint_on UNUSEDSIGNAL
 );
 
+  logic         ready_q;
+  logic         in_reset_q;
   logic         valid_q;
   logic [3:0]   lane_valid_q;
   logic [7:0]   lane_slot_q;
   logic [511:0] data_q;
   logic [15:0]  credit_q;
 
-  // Ready needs no register of its own: the credits leave room for every
-  // word, so it is low only while the synchronized reset is.
-  assign noc_ready = rst_n;
+  // Ready has no flow control: the credits leave room for every word, so it
+  // is low only while the synchronized reset is. Both flops load from the
+  // synchronizer, in step with the strip's reset register rst_n.
+  always_ff @(posedge clk) begin
+    ready_q <= sync_rst_n;
+    in_reset_q <= ~sync_rst_n;
+  end
+
+  assign noc_ready = ready_q & ~in_reset_q;
 
   // Ingress register
   always_ff @(posedge clk) begin

@@ -1,12 +1,14 @@
 // Seed table in the core domain. A commit from the AXI slave arrives as a
-// request level and writes the macro in a single cycle, taking the port from
-// the sequencer, which sees read_ready low and retries. The acknowledge level
-// stays up until the request falls. After a core reset the request must be
-// seen low once before it is obeyed, so a request left over from before the
-// reset, which the slave is about to withdraw, can never commit. The request
-// is registered here before it takes the macro's port, because it comes from
-// the AXI slave across the north strip; the arming still watches the raw
-// level, so the register's reset value can't arm it.
+// request level. We take it by capturing the index and the seed into write
+// registers beside the macro, write the macro from them in the next cycle,
+// taking the port from the sequencer, which sees read_ready low and retries,
+// and raise the acknowledge level in the cycle after the write. The
+// acknowledge stays up until the request falls. After a core reset the
+// request must be seen low once before it is obeyed, so a request left over
+// from before the reset, which the slave is about to withdraw, can never
+// commit. The request is registered here before it is taken, because it
+// comes from the AXI slave across the north strip; the arming still watches
+// the raw level, so the register's reset value can't arm it.
 module krg_seed_table (
   input  logic         core_clk,
   input  logic         rst_n,
@@ -30,7 +32,10 @@ module krg_seed_table (
   logic         armed_q;
   logic         acknowledge_q;
   logic         commit_accept;
-  logic         commit_write;
+  logic         write_q;
+  logic [5:0]   write_index_q;
+  logic [255:0] write_seed_q;
+  logic         ram_write;
   logic         read_accept;
   logic         read_q;
   logic         read_entry_valid_q;
@@ -42,10 +47,10 @@ module krg_seed_table (
   logic [255:0] ram_read_data;
   logic [255:0] data_seed_q;
 
-  // Port arbitration
-  assign commit_accept = request_q & ~acknowledge_q & armed_q;
-  assign commit_write = commit_accept & rst_n;
-  assign read_ready = rst_n & ~commit_write;
+  // Port arbitration: the write cycle takes the port
+  assign commit_accept = request_q & ~acknowledge_q & ~write_q & armed_q;
+  assign ram_write = write_q & rst_n;
+  assign read_ready = rst_n & ~write_q;
   assign read_accept = read_valid & read_ready;
 
   // Commit handshake
@@ -54,36 +59,46 @@ module krg_seed_table (
       request_q <= 1'b0;
       armed_q <= 1'b0;
       acknowledge_q <= 1'b0;
+      write_q <= 1'b0;
     end else begin
       request_q <= commit_request;
       armed_q <= armed_q | ~commit_request;
-      acknowledge_q <= commit_write | (acknowledge_q & request_q);
+      write_q <= commit_accept;
+      acknowledge_q <= write_q | (acknowledge_q & request_q);
     end
   end
 
   assign commit_acknowledge = acknowledge_q;
 
-  // Entry valid bits
+  // Write registers beside the macro
+  always_ff @(posedge core_clk) begin
+    if (commit_accept) begin
+      write_index_q <= commit_index;
+      write_seed_q <= commit_seed;
+    end
+  end
+
+  // Entry valid bits, set with the write
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       seed_valid_q <= '0;
-    end else if (commit_accept) begin
-      seed_valid_q[commit_index] <= 1'b1;
+    end else if (write_q) begin
+      seed_valid_q[write_index_q] <= 1'b1;
     end
   end
 
   assign seed_valid = seed_valid_q;
 
   // Macro
-  assign ram_enable = commit_write | read_accept;
-  assign ram_address = commit_write ? commit_index : read_index;
+  assign ram_enable = ram_write | read_accept;
+  assign ram_address = write_q ? write_index_q : read_index;
 
   krg_ram_64x256 u_ram (
     .clk        (core_clk),
     .enable     (ram_enable),
-    .write      (commit_write),
+    .write      (ram_write),
     .address    (ram_address),
-    .write_data (commit_seed),
+    .write_data (write_seed_q),
     .read_data  (ram_read_data)
   );
 

@@ -6,13 +6,14 @@
 // register without stalling. The prime table lies across the north strip, so
 // its read gets a cycle of its own and the seed waits a cycle beside it. A
 // slot stays busy for BUSY_CYCLES after issue because its registered ready bit
-// shows our own dispatch only 9 cycles after issue (4 to the dispatch
-// register, then the bus stage, the partition input register, the next-job
-// register, the partition ready register and our ready register), so at
-// least 8 are needed and 9 leave a cycle of margin.
+// shows our own dispatch only 11 cycles after issue (4 to the dispatch
+// register, then the bus stage, the row stage, the partition input register,
+// the next-job register, the partition ready register, the row ready register
+// and the top's ready register), so at least 10 are needed and 11 leave a
+// cycle of margin.
 module krg_sequencer #(
   parameter int CORES = krg_pkg::CORES,
-  parameter int BUSY_CYCLES = 9
+  parameter int BUSY_CYCLES = 11
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -103,9 +103,21 @@ module krg_top (
   logic [14:0]  bus_beats_q;
   logic         bus_bad_q;
 
+  logic [3:0]   row_valid_q;
+  logic [1:0]   row_slot_q [4];
+  logic [255:0] row_seed_q [4];
+  logic [7:0]   row_limb_q [4];
+  logic [31:0]  row_prime_q [4];
+  logic [5:0]   row_width_q [4];
+  logic [14:0]  row_beats_q [4];
+  logic [3:0]   row_bad_q;
+
   logic [15:0]  partition_ready;
+  logic [3:0]   row_ready_q [4];
   logic [15:0]  slot_ready_q;
   logic [11:0]  core_squeezes;
+  logic [2:0]   row_squeezes_q [4];
+  logic [11:0]  slot_squeezes_q;
   logic [31:0]  error_count;
   logic [31:0]  dispatched_count;
   logic [31:0]  permutation_count;
@@ -198,7 +210,7 @@ module krg_top (
     .dispatch_width    (dispatch_width),
     .dispatch_beats    (dispatch_beats),
     .dispatch_bad      (dispatch_bad),
-    .core_squeezes     (core_squeezes),
+    .core_squeezes     (slot_squeezes_q),
     .error_count       (error_count),
     .dispatched_count  (dispatched_count),
     .permutation_count (permutation_count)
@@ -258,7 +270,7 @@ module krg_top (
     .permutation_count  (permutation_count)
   );
 
-  // Dispatch bus stage beside the partitions
+  // Dispatch bus, shared by the four partitions
   always_ff @(posedge core_clk) begin
     if (!core_reset_west_q) begin
       bus_valid_q <= 4'd0;
@@ -279,12 +291,48 @@ module krg_top (
     end
   end
 
-  // Slot ready bits
+  // Row stage beside each partition: the dispatch bus on its way in, the
+  // ready bits and the squeeze count on their way out
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_west_q) begin
+      row_valid_q <= 4'd0;
+      for (int p = 0; p < 4; p++) begin
+        row_ready_q[p] <= 4'd0;
+        row_squeezes_q[p] <= 3'd0;
+      end
+    end else begin
+      row_valid_q <= bus_valid_q;
+      for (int p = 0; p < 4; p++) begin
+        row_ready_q[p] <= partition_ready[4*p +: 4];
+        row_squeezes_q[p] <= core_squeezes[3*p +: 3];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (bus_valid_q[p]) begin
+        row_slot_q[p] <= bus_slot_q;
+        row_seed_q[p] <= bus_seed_q;
+        row_limb_q[p] <= bus_limb_q;
+        row_prime_q[p] <= bus_prime_q;
+        row_width_q[p] <= bus_width_q;
+        row_beats_q[p] <= bus_beats_q;
+        row_bad_q[p] <= bus_bad_q;
+      end
+    end
+  end
+
+  // Slot ready bits and squeeze counts, mid-column on their way north
   always_ff @(posedge core_clk) begin
     if (!core_reset_west_q) begin
       slot_ready_q <= 16'd0;
+      slot_squeezes_q <= 12'd0;
     end else begin
-      slot_ready_q <= partition_ready;
+      slot_squeezes_q <= {row_squeezes_q[3], row_squeezes_q[2],
+                          row_squeezes_q[1], row_squeezes_q[0]};
+      slot_ready_q <= {row_ready_q[3], row_ready_q[2],
+                       row_ready_q[1], row_ready_q[0]};
     end
   end
 
@@ -292,6 +340,7 @@ module krg_top (
   krg_distributor u_distributor (
     .clk            (core_clk),
     .rst_n          (core_reset_west_q),
+    .sync_rst_n     (core_reset_n),
     .ready_last     (core_reset_west_last_q),
     .noc_valid      (noc_valid),
     .noc_ready      (noc_ready),
@@ -311,14 +360,14 @@ module krg_top (
   krg_partition u_partition0 (
     .core_clk       (core_clk),
     .core_rst_n     (core_reset_n),
-    .dispatch_valid (bus_valid_q[0]),
-    .dispatch_slot  (bus_slot_q),
-    .dispatch_seed  (bus_seed_q),
-    .dispatch_limb  (bus_limb_q),
-    .dispatch_prime (bus_prime_q),
-    .dispatch_width (bus_width_q),
-    .dispatch_beats (bus_beats_q),
-    .dispatch_bad   (bus_bad_q),
+    .dispatch_valid (row_valid_q[0]),
+    .dispatch_slot  (row_slot_q[0]),
+    .dispatch_seed  (row_seed_q[0]),
+    .dispatch_limb  (row_limb_q[0]),
+    .dispatch_prime (row_prime_q[0]),
+    .dispatch_width (row_width_q[0]),
+    .dispatch_beats (row_beats_q[0]),
+    .dispatch_bad   (row_bad_q[0]),
     .dispatch_ready (partition_ready[3:0]),
     .stored_valid   (stored_valid[0]),
     .stored_slot    (stored_slot[1:0]),
@@ -342,14 +391,14 @@ module krg_top (
   krg_partition u_partition1 (
     .core_clk       (core_clk),
     .core_rst_n     (core_reset_n),
-    .dispatch_valid (bus_valid_q[1]),
-    .dispatch_slot  (bus_slot_q),
-    .dispatch_seed  (bus_seed_q),
-    .dispatch_limb  (bus_limb_q),
-    .dispatch_prime (bus_prime_q),
-    .dispatch_width (bus_width_q),
-    .dispatch_beats (bus_beats_q),
-    .dispatch_bad   (bus_bad_q),
+    .dispatch_valid (row_valid_q[1]),
+    .dispatch_slot  (row_slot_q[1]),
+    .dispatch_seed  (row_seed_q[1]),
+    .dispatch_limb  (row_limb_q[1]),
+    .dispatch_prime (row_prime_q[1]),
+    .dispatch_width (row_width_q[1]),
+    .dispatch_beats (row_beats_q[1]),
+    .dispatch_bad   (row_bad_q[1]),
     .dispatch_ready (partition_ready[7:4]),
     .stored_valid   (stored_valid[1]),
     .stored_slot    (stored_slot[3:2]),
@@ -373,14 +422,14 @@ module krg_top (
   krg_partition u_partition2 (
     .core_clk       (core_clk),
     .core_rst_n     (core_reset_n),
-    .dispatch_valid (bus_valid_q[2]),
-    .dispatch_slot  (bus_slot_q),
-    .dispatch_seed  (bus_seed_q),
-    .dispatch_limb  (bus_limb_q),
-    .dispatch_prime (bus_prime_q),
-    .dispatch_width (bus_width_q),
-    .dispatch_beats (bus_beats_q),
-    .dispatch_bad   (bus_bad_q),
+    .dispatch_valid (row_valid_q[2]),
+    .dispatch_slot  (row_slot_q[2]),
+    .dispatch_seed  (row_seed_q[2]),
+    .dispatch_limb  (row_limb_q[2]),
+    .dispatch_prime (row_prime_q[2]),
+    .dispatch_width (row_width_q[2]),
+    .dispatch_beats (row_beats_q[2]),
+    .dispatch_bad   (row_bad_q[2]),
     .dispatch_ready (partition_ready[11:8]),
     .stored_valid   (stored_valid[2]),
     .stored_slot    (stored_slot[5:4]),
@@ -404,14 +453,14 @@ module krg_top (
   krg_partition u_partition3 (
     .core_clk       (core_clk),
     .core_rst_n     (core_reset_n),
-    .dispatch_valid (bus_valid_q[3]),
-    .dispatch_slot  (bus_slot_q),
-    .dispatch_seed  (bus_seed_q),
-    .dispatch_limb  (bus_limb_q),
-    .dispatch_prime (bus_prime_q),
-    .dispatch_width (bus_width_q),
-    .dispatch_beats (bus_beats_q),
-    .dispatch_bad   (bus_bad_q),
+    .dispatch_valid (row_valid_q[3]),
+    .dispatch_slot  (row_slot_q[3]),
+    .dispatch_seed  (row_seed_q[3]),
+    .dispatch_limb  (row_limb_q[3]),
+    .dispatch_prime (row_prime_q[3]),
+    .dispatch_width (row_width_q[3]),
+    .dispatch_beats (row_beats_q[3]),
+    .dispatch_bad   (row_bad_q[3]),
     .dispatch_ready (partition_ready[15:12]),
     .stored_valid   (stored_valid[3]),
     .stored_slot    (stored_slot[7:6]),

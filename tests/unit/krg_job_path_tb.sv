@@ -1,7 +1,7 @@
 // Unit bench of the job port, job queue and sequencer
 module krg_job_path_tb #(
   parameter int CORES = 4,
-  parameter int BUSY_CYCLES = 9
+  parameter int BUSY_CYCLES = 11
 );
 
   logic         clk = 1'b0;
