@@ -36,5 +36,5 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name regfile -voltage_domains CORE -macro -cells fakeregfile_128x64 \
   -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid regfile -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.6
-add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M4 M5} -max_rows 1
 add_pdn_connect -grid regfile -layers {M5 M6}

@@ -4,7 +4,10 @@
 # the pin's 0.096 um, which the deck forbids (M4.W.3: no even multiple of
 # 0.024 um). The macros have no layout of their own, so the via's shape is all
 # that is drawn there. We narrow it by one minimum width, or widen it where
-# its enclosure is too small to narrow.
+# its enclosure is too small to narrow. A widened shape reaches past the pin,
+# and at a macro's edge it met the router's M4 there in a bend (M4.AUX.3), so
+# the grids give these connections a single row of cuts, which leaves room
+# to narrow.
 
 set block [ord::get_db_block]
 set minimum 24
