@@ -87,22 +87,5 @@ signoff: layout
 	$(MAKE) equiv scan-sim flat-timing checks || status=1; \
 	exit $$status
 
-# Views for chip integration: GDS, abstract, timing views, netlists, parasitics, constraints
-HANDOFF := build/handoff
-HANDOFF_PARTITION := build/krg_partition/orfs/results/asap7/krg_partition/base
-HANDOFF_TOP := build/krg_top/orfs/results/asap7/krg_top/base
-
-handoff: layout
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	cp $(HANDOFF_PARTITION)/6_final.gds $(HANDOFF)/gds/krg_partition.gds
-	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/gds/krg_top.gds
-	cp build/krg_partition/abstract/krg_partition.lef $(HANDOFF)/lef/
-	cp build/krg_partition/abstract/krg_partition_slow.lib build/krg_partition/abstract/krg_partition_typ.lib \
-	  build/krg_partition/abstract/krg_partition_fast.lib $(HANDOFF)/lib/
-	cp $(HANDOFF_PARTITION)/6_final.v $(HANDOFF)/netlist/krg_partition.v
-	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF)/netlist/krg_top.v
-	cp $(HANDOFF_PARTITION)/6_final.spef $(HANDOFF)/spef/krg_partition.spef
-	cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF)/spef/krg_top.spef
-	cp constraints/*.sdc $(HANDOFF)/sdc/
-	cp build/top/grid_plan.csv $(HANDOFF)/
-	ls -R $(HANDOFF)
+# Views for chip integration (flow/handoff.mk)
+include flow/handoff.mk

@@ -92,24 +92,83 @@ the same jobs to the host.
 Hand-off views
 --------------
 
+``make handoff`` builds every view that chip integration takes into
+``build/handoff``, after ``make layout``, and writes a ``README.txt`` there
+that lists them. Each view is taken from the final database of its level, so
+it shows the layout that sign-off judged. Each path is also a make target of
+its own, such as ``make build/handoff/lib/krg_top_slow.lib``.
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Use
-   * - GDS of ``krg_top``, with the partitions and macros merged
-     - Chip assembly
-   * - LEF abstract of ``krg_top``
-     - Chip floorplan and routing
-   * - Gate-level netlist with scan chains stitched
-     - Chip simulation, equivalence and test
-   * - Timing model and constraints at the sign-off corners
-     - Chip timing
-   * - Parasitics of the top and the partitions
-     - Chip timing and IR analysis
-   * - Scan chain description (36 chains)
-     - Test pattern generation
-   * - Strap and via plan of the power grid, with the bump map
-     - Package design
-   * - Sign-off reports (timing, IR drop, physical checks)
-     - Release review
+     - Path under ``build/handoff``
+     - Make target
+   * - GDS of ``krg_top``, with the partition's own layout merged in
+     - ``gds/krg_top.gds``
+     - ``handoff``
+   * - GDS of ``krg_partition``
+     - ``gds/krg_partition.gds``
+     - ``handoff``
+   * - Final netlists of the flow
+     - ``netlist/krg_top.v``, ``netlist/krg_partition.v``
+     - ``handoff``
+   * - Netlists for LVS, with supply pins and the taps, decaps and fill
+     - ``netlist/krg_top.pg.v``, ``netlist/krg_partition.pg.v``
+     - ``handoff``
+   * - Abstract of ``krg_top``, signal pins and the M9 supply straps as pins
+     - ``lef/krg_top.lef``
+     - ``handoff``
+   * - Abstract of ``krg_partition``
+     - ``lef/krg_partition.lef``
+     - ``partition-abstract``, copied by ``handoff``
+   * - Liberty of ``krg_top`` at SS, TT and FF
+     - ``lib/krg_top_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``handoff``
+   * - Liberty of ``krg_partition`` at SS, TT and FF
+     - ``lib/krg_partition_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - ``partition-abstract``, copied by ``handoff``
+   * - Parasitics of both levels at SS, TT and FF
+     - ``spef/krg_top_SS.spef`` and so on
+     - ``handoff``
+   * - Constraints of both levels in the func and shift modes
+     - ``sdc/krg_top_func.sdc`` and so on
+     - ``handoff``, checked again by ``handoff-sdc-check``
+   * - Strap and via plan of the top's M8 and M9 grid, for the package
+     - ``grid_plan.csv``
+     - ``handoff``
+
+The seed table and job queue memories (``fakeram7_64x256``,
+``fakeram7_128x64``) and the partitions' register files
+(``fakeregfile_128x64``) have no layout, because the kit's fake macros come
+with LEF, Liberty and a model only. They are empty cells in both GDS files.
+
+In the flow's own GDS of the top, the standard cells and via cells that the
+partition also uses hold their shapes twice, because the flow reads the cell
+library and then the partition's GDS, which holds the same cells.
+``scripts/handoff_gds.py`` empties every cell that the partition's GDS
+defines and reads it again from that file alone, then checks each against
+the partition's GDS.
+
+Each timing view is written in a session of its own, one corner at a time,
+from the level's final SDC without ``set_driving_cell``. A session with
+several corners gives the fast view the slow clock-to-output, and the port's
+driving cell would count into every arc. The kit has one set of extraction
+rules, so the SS, TT and FF parasitics of a level are one extraction by
+``scripts/extract_spef.tcl``. Times are in ps and capacitances in fF.
+
+The constraints are the ones that sign-off reads
+(``constraints/<level>_<mode>.sdc``), loaded on the routed layout with its
+parasitics and written back by OpenSTA's ``write_sdc``, so they source nothing
+and hold only numbers. A port budget counts from the clock pin of the register
+nearest the mean clock arrival at all three corners (``-reference_pin``), so
+the files are meant for the final netlist with its parasitics.
+``scripts/compare_sdc.py`` loads each written file and the constraints that
+it came from into OpenSTA on the final netlist and compares clocks, port
+delays by port and clock, exceptions and case analysis. Any difference fails
+``make handoff``.
+
+Sign-off holds the abstracts, the Liberty views and the constraints of both
+levels equal to the ones just built (``[[rebuilt]]``), against the copies in
+``views/``. After the layout changes, run ``make handoff handoff-views`` and
+commit ``views/``.
