@@ -35,7 +35,12 @@ export CORE_AREA = 1.08 1.08 199.908 132.84
 export POST_FLOORPLAN_TCL = $(PARTITION_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS = $(PARTITION_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PARTITION_FLOW)/macros.tcl
-export MACRO_ROWS_HALO_X = 2
+# Rows stop 1 um short of the macros, past the last core M5 strap, which
+# the macro's 2 um blockage keeps clear of cells. Stopping at 2 um, the rows
+# ended before that strap, and the row ends beside the macros, where their
+# clock buffers stand, were fed from 2 um further west (VSS 0.64% against
+# 0.6%, partition run 10).
+export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 2
 export MACRO_BLOCKAGE_HALO = 2
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
