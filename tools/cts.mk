@@ -10,4 +10,7 @@
 # The partition's tree is bounded at 40 ps of skew and 60 ps of slew.
 PARTITION_CTS_ARGS = -max_skew 40 -max_slew 60
 
-TOP_CTS_ARGS = -max_skew 30 -max_slew 60 -apply_ndr none
+# At the top the builder builds only the leaves under the core_clk trunk's
+# taps. It sizes them to its own estimate, and on the global route some in
+# the west strip came to 66 ps at the registers at SS, so it aims at 50.
+TOP_CTS_ARGS = -max_skew 30 -max_slew 50 -apply_ndr none
