@@ -7,6 +7,7 @@
 #   make top-early       early sign-off on the placed DEF
 #   make top-cts, top-grt, top-route, top-final   the later stages, each with its DEF
 #   make top-eco         timing repair on the routed database, before top-final
+#   make top-clock-report  clock arrivals and port skew at SS, TT and FF
 
 ifndef LAYOUT_SCRIPT
 include tools/tools.mk
@@ -56,7 +57,8 @@ $(TOP_LAYOUT)/stamps/place: PLACE_SCRIPTS += $(TOP_PLACE_SCRIPTS)
 # Clock tree, routing and the final stages. flow/top/closing.mk holds their
 # settings, apart from config.mk, so that changing them leaves the placement.
 TOP_CLOSING := flow/top/closing.mk tools/cts.mk flow/scripts/top_cts_prepare.tcl flow/scripts/top_final_rc.tcl \
-  flow/scripts/top_cts_repair.tcl flow/scripts/top_slack.tcl
+  flow/scripts/top_cts_repair.tcl flow/scripts/top_slack.tcl flow/scripts/top_clock_trunk.tcl \
+  flow/scripts/top_clock_balance.tcl flow/scripts/top_clock_grt.tcl
 
 $(TOP_LAYOUT)/stamps/cts: $(TOP_LAYOUT)/3_place.def FORCE
 	@flow/scripts/stamp.sh $@ $(TOP_LAYOUT)/stamps/place $(TOP_CLOSING)
@@ -119,6 +121,36 @@ $(TOP_WORK)/reports/$(TOP_STAGE)_$(TOP_CORNER).rpt: $(TOP_LAYOUT)/$(TOP_STAGE).d
 	mkdir -p $(dir $@)
 	TOP_ODB=$(TOP_RESULTS)/$(TOP_STAGE).odb TOP_STAGE=$(TOP_STAGE) TOP_SDC=$(abspath constraints/krg_top.sdc) \
 	  TOP_OUT=$@ TOP_LIBS="$(TOP_TIMING_LIBS)" $(LAYOUT_SCRIPT) -threads $(TOP_THREADS) flow/scripts/top_timing.tcl
+
+# Clock arrivals by strip, partition pin and port register at SS, TT and FF,
+# one session a corner, with the extracted parasitics of the final stage:
+# make top-clock-report, or TOP_CLOCK_STAGE=5_1_grt for the global route's
+# estimate
+TOP_CLOCK_STAGE ?= 6_final
+TOP_CLOCK_WORK := $(TOP_WORK)/clock_report
+TOP_CLOCK_CORNERS := SS TT FF
+top_view_SS := slow
+top_view_TT := typ
+top_view_FF := fast
+top_corner_libs = $(foreach vt,R L SL,$(foreach part,AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)VT_$(1)_nldm_220123.lib SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz,$(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_$(part))) \
+  $(TOP_VIEWS)/krg_partition_$(top_view_$(1)).lib \
+  $(TOP_PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(TOP_PLATFORM)/lib/NLDM/fakeram7_128x64.lib
+
+$(TOP_CLOCK_WORK)/$(TOP_CLOCK_STAGE)_%.tsv: $(TOP_RESULTS)/$(TOP_CLOCK_STAGE).odb flow/scripts/top_clock_report.tcl
+	mkdir -p $(dir $@)
+	TOP_ODB=$(TOP_RESULTS)/$(TOP_CLOCK_STAGE).odb TOP_STAGE=$(TOP_CLOCK_STAGE) \
+	  TOP_SPEF=$(TOP_RESULTS)/$(TOP_CLOCK_STAGE).spef TOP_SDC=constraints/krg_top_func.sdc \
+	  TOP_LIBS="$(call top_corner_libs,$*)" TOP_OUT=$@ FLOW_HOME=$(FLOW_HOME) \
+	  $(LAYOUT_SCRIPT) -threads $(TOP_THREADS) flow/scripts/top_clock_report.tcl > $(basename $@).log 2>&1 || \
+	  { tail -5 $(basename $@).log; exit 1; }
+
+.PHONY: top-clock-report
+top-clock-report: $(foreach corner,$(TOP_CLOCK_CORNERS),$(TOP_CLOCK_WORK)/$(TOP_CLOCK_STAGE)_$(corner).tsv)
+	set -o pipefail; python3 scripts/clock_report.py --plan $(TOP_WORK)/plan.tcl \
+	  $(foreach corner,$(TOP_CLOCK_CORNERS),--corner $(corner) $(TOP_CLOCK_WORK)/$(TOP_CLOCK_STAGE)_$(corner).tsv \
+	  $(TOP_VIEWS)/krg_partition_$(top_view_$(corner)).lib) | tee $(TOP_CLOCK_WORK)/$(TOP_CLOCK_STAGE).txt
 
 TOP_IMAGE_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

@@ -29,3 +29,6 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 utl::info FLW 981 "SRAM clock pins off the tree: [expr {[llength $::sram_clock_pins] / 2}]"
+
+# core_clk trunk and the leaves' nets for the tree builder
+source [file join [file dirname [info script]] top_clock_trunk.tcl]

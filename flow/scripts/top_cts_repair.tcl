@@ -52,6 +52,19 @@ foreach {pin root} $::sram_clock_pins {
   utl::info FLW 982 "[[$pin getInst] getName]/clk on [$best getName], [expr {$best_distance / 1000.0}] um away"
 }
 
+# Each SRAM clock pin gets a buffer of its own on that leaf. On the leaf
+# itself its load slowed the edges at the registers beside it to 86 ps at SS.
+foreach {pin root} $::sram_clock_pins {
+  set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $name] \
+    -buffer_name sram_clock -net_name sram_clock
+}
+
+# Trunk delays against the leaves as built
+source [file join [file dirname [info script]] top_clock_balance.tcl]
+set elements [trunk_elements]
+trunk_balance $elements [lrepeat [llength $elements] 0.0]
+
 # Port budgets count from the tree's mean arrival, so the SDC is read again
 set ::clock_tree_built 1
 source $::env(TOP_SDC)

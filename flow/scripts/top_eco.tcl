@@ -51,7 +51,9 @@ global_route -start_incremental
 # Clock slew. Two leaf buffers in the north strip drive registers on both
 # sides of the job queue, and sign-off read 89 ps at TT on 50 of their pins
 # against a limit of 60. Every leaf buffer with a register pin over 60 ps at
-# SS takes the strongest buffer of its kind.
+# SS takes the strongest buffer of its kind. The core_clk trunk's own
+# buffers are left alone: they are dont_touch, and their taps are the
+# strongest already.
 set weak_leaves {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max_rise] > 60} {
@@ -61,7 +63,7 @@ foreach pin [all_registers -clock_pins] {
 }
 foreach leaf [dict keys $weak_leaves] {
   set master [get_property [get_cells $leaf] ref_name]
-  if {[regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} $master -> flavour]} {
+  if {![string match clktrunk_* $leaf] && [regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} $master -> flavour]} {
     replace_cell $leaf BUFx16f_ASAP7_75t_$flavour
     utl::info FLW 993 "$leaf: $master to BUFx16f_ASAP7_75t_$flavour"
   }

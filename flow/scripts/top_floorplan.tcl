@@ -34,19 +34,12 @@ set halo $::top_plan(partition.halo)
 set strip_east [expr {$::top_plan(partition.x) - $halo}]
 set column_top [expr {[lindex $::top_plan(partition.y) 0] + $::top_plan(partition.height) + $halo}]
 
-# The dispatch bus feeds all four partitions, whose dispatch pins lie 144 um
-# apart on their west edges, and the slot ready bits come back from all four.
-# The placer left both beside the northern partition, 400 um from the
-# southern one, so they are held in the west strip and the channel at the
-# middle of the column. bus_valid_q stays free, because each of its bits
-# feeds one partition only.
+# noc_ready's own flops stand beside its pin, mid-column on the west edge
 set channel_low [expr {[lindex $::top_plan(partition.y) 2] + $::top_plan(partition.height) + $halo}]
 set channel_high [expr {[lindex $::top_plan(partition.y) 1] - $halo}]
 set middle [expr {($channel_low + $channel_high) / 2}]
-register_region bus_stage [list \
-  [list $core_x0 [expr {$middle - 20}] $strip_east [expr {$middle + 20}]] \
-  [list $strip_east $channel_low [expr {$strip_east + 40}] $channel_high]] \
-  {bus_*_q* slot_ready_q*} bus_valid_q*
+register_region noc_ready [list [list $core_x0 [expr {$middle - 2}] $strip_east [expr {$middle + 14}]]] \
+  {u_distributor.ready_q* u_distributor.in_reset_q*}
 
 # The seed table's read register has one SRAM access time less than a cycle,
 # so it stays in the north-west corner, west of the job queue, on the way from
@@ -60,14 +53,23 @@ set queue_x [expr {$::top_plan(macros.fakeram7_128x64.x) - $::top_plan(macros.ha
 register_region north_west [list [list $core_x0 $column_top $queue_x $core_y1]] \
   {u_seed_table.data_seed_q* u_axi_slave.rdata_q*}
 
-# The seed then takes two more stages to the bus, and the sequencer's stage
-# sits halfway, in the west strip beside the channel below the northern
-# partition. With this stage out in the channel, repair put its buffers on
-# the partition's corner, and legalizing moved them east of the seed table.
-set channel_low [expr {[lindex $::top_plan(partition.y) 1] + $::top_plan(partition.height) + $halo}]
-set channel_high [expr {[lindex $::top_plan(partition.y) 0] - $halo}]
+# The dispatch bus and the slot ready and squeeze stages stand mid-column,
+# in the west strip and the channel between P1 and P2, within one cycle's
+# wire of every partition's row stage, which the placer leaves beside its
+# partition's pins. The sequencer's seed stage sits halfway to the north
+# strip, beside the lower part of P0. Held in the west strip at the mouth of
+# the channel under P0, it left the detailed router 900 violations there
+# (top run 51); with the rows held in regions as well, or the bus at the
+# north end of the strip, global routing overflowed along the strip (top
+# runs 38 to 50). bus_valid_q stays free, because each of its bits feeds one
+# row only.
+register_region bus_stage [list \
+  [list $core_x0 [expr {$middle - 20}] $strip_east [expr {$middle - 2.5}]] \
+  [list $strip_east $channel_low [expr {$strip_east + 40}] $channel_high]] \
+  {bus_*_q* slot_ready_q* slot_squeezes_q*} bus_valid_q*
+set partition_y [lindex $::top_plan(partition.y) 0]
 register_region seed_dispatch [list \
-  [list $core_x0 [expr {$channel_low - 30}] $strip_east [expr {$channel_high + 30}]]] \
+  [list $core_x0 [expr {$partition_y + 5}] $strip_east [expr {$partition_y + 65}]]] \
   {u_sequencer.dispatch_seed_q*}
 
 # The prime table's read register takes the 64 to 1 multiplexer over the
@@ -76,6 +78,15 @@ register_region seed_dispatch [list \
 # multiplexer's output wires missed by 163 ps. It is held in the north strip
 # between the job queue and the seed table, beside issued_prime_q.
 set lookup_x0 [expr {$::top_plan(macros.fakeram7_128x64.x) + $::top_plan(macros.fakeram7_128x64.width) + $::top_plan(macros.halo)}]
-set lookup_x1 [expr {$::top_plan(macros.fakeram7_64x256.x) - $::top_plan(macros.halo)}]
+set seed_pins [expr {$::top_plan(macros.fakeram7_64x256.x) - $::top_plan(macros.halo)}]
+set lookup_x1 [expr {$seed_pins - 18.0}]
 register_region prime_lookup [list [list $lookup_x0 $column_top $lookup_x1 $core_y1]] \
   {u_sequencer.prime_lookup_*}
+
+# The seed table's write registers drive the macro's pins alone, so they
+# stand beside them, and the hold padding that the macro needs stays short.
+# In 8 um beside the pins, with the read data leaving the same edge, global
+# routing overflowed there (top run 42), so they take 18 um.
+set seed_y0 $::top_plan(macros.fakeram7_64x256.y)
+register_region seed_write [list [list $lookup_x1 $seed_y0 $seed_pins $core_y1]] \
+  {u_seed_table.write_*}

@@ -1,4 +1,6 @@
-# After pdngen: straps over the partitions, and the plan for the package
+# After pdngen: via shapes, straps over the partitions, and the plan for the package
+
+source $::env(PROJECT_ROOT)/flow/scripts/pdn_via_widths.tcl
 
 # Every partition M6 strap must lie under an M8 strap of its own net
 proc strap_boxes {net layer} {

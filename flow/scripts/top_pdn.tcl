@@ -30,7 +30,8 @@ add_pdn_stripe -grid top -layer M8 -width $::top_plan(grid.m8.width) \
   -spacing $::top_plan(grid.m8.spacing) -pitch $::top_plan(grid.m8.pitch) \
   -offset $::top_plan(grid.m8.offset) -starts_with POWER -extend_to_boundary
 
-# M9 pairs under each bump column
+# M9 straps alternate VDD and VSS across the die; each pad covers two or
+# more of its own net's
 add_pdn_stripe -grid top -layer M9 -width $::top_plan(grid.m9.width) \
   -spacing $::top_plan(grid.m9.spacing) -pitch $::top_plan(grid.m9.pitch) \
   -offset $::top_plan(grid.m9.offset) -starts_with POWER -extend_to_boundary
@@ -60,5 +61,5 @@ set halo $::top_plan(macros.halo)
 define_pdn_grid -name memories -voltage_domains CORE -macro \
   -cells {fakeram7_64x256 fakeram7_128x64} -halo [list $halo $halo $halo $halo]
 add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.6
-add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M4 M5} -max_rows 1
 add_pdn_connect -grid memories -layers {M5 M6}

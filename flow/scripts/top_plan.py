@@ -23,9 +23,12 @@ ALIGN_Y = 0.192
 ALIGN_X = 0.192
 
 DIE_MARGIN = 1.08
-WEST_STRIP = 20.0
-# Rows beside a partition must be 14 um long or tapcell leaves them bare
-EAST_STRIP = 16.2
+# The west strip carries the dispatch bus, the row stages and the NoC lanes
+# north and south, and at 20 um its tracks overflowed once the row stages came
+# in (top runs 38 to 50). The east strip gives up the 2.16 um: rows beside a
+# partition must be 14 um long or tapcell leaves them bare.
+WEST_STRIP = 22.16
+EAST_STRIP = 14.04
 NORTH_STRIP = 50.0
 SOUTH_STRIP = 7.56
 CHANNEL_MAX = 10.0
@@ -34,8 +37,11 @@ MACRO_HALO = 1.08
 
 BUMP_PITCH = 50.0
 PAD = 16.0
-M9_WIDTH = 6.0
-M9_GAP = 2.0
+# M9 straps alternate VDD and VSS over the whole die. The deck allows 2 um
+# of width at most (M9.W.5) and wants 1 um between wide straps, so every pad
+# lands on at least two straps of each net.
+M9_WIDTH = 1.8
+M9_GAP = 1.2
 M8_WIDTH = 1.6
 M7_WIDTH = 0.544
 M7_PITCH = 10.8
@@ -113,7 +119,10 @@ def plan(partition_lef, platform):
     die_y1 = round(core_y1 + DIE_MARGIN, 3)
 
     # North strip macros: the job queue next to the job port, the seed table
-    # beside it, both with their pins facing west towards the sequencer
+    # beside it, both with their pins facing west towards the sequencer. Low
+    # in the strip, between two bump rows, the job queue blocked the west
+    # strip's way north, and the prime table's registers spilled down the
+    # east strip (top run 37), so it stays at the north edge.
     seed_width, seed_height, _ = read_macro(f"{platform}/lef/fakeram7_64x256.lef", "fakeram7_64x256")
     queue_width, queue_height, _ = read_macro(f"{platform}/lef/fakeram7_128x64.lef", "fakeram7_128x64")
     queue_x = snap_up(core_x0 + 24.0, ALIGN_X)
@@ -142,7 +151,8 @@ def plan(partition_lef, platform):
             bumps.append({"net": net, "column": column, "row": row,
                           "x": round(bump_x0 + column * BUMP_PITCH, 3),
                           "y": round(bump_y0 + row * BUMP_PITCH, 3)})
-    m9_offset = round(bump_x0 - M9_GAP / 2 - M9_WIDTH / 2 - core_x0, 4)
+    m9_pitch = 2 * (M9_WIDTH + M9_GAP)
+    m9_offset = round((bump_x0 - (M9_WIDTH + M9_GAP) / 2 - core_x0) % m9_pitch, 4)
 
     return {
         "die": [0.0, 0.0, die_x1, die_y1],
@@ -162,26 +172,35 @@ def plan(partition_lef, platform):
             "m6": {"width": M6_WIDTH, "pitch": M6_PITCH},
             "m7": {"width": M7_WIDTH, "pitch": M7_PITCH},
             "m8": {"width": M8_WIDTH, "pitch": m8_pitch, "spacing": m8_spacing, "offset": m8_offset},
-            "m9": {"width": M9_WIDTH, "pitch": BUMP_PITCH, "spacing": M9_GAP, "offset": m9_offset},
+            "m9": {"width": M9_WIDTH, "pitch": m9_pitch, "spacing": M9_GAP, "offset": m9_offset},
         },
         "bumps": {"pitch": BUMP_PITCH, "pad": PAD, "columns": columns, "rows": rows,
                   "x0": bump_x0, "y0": bump_y0, "sites": bumps},
     }
 
 
+def m9_straps(result, net):
+    """Centres of one net's M9 straps across the core."""
+    m9 = result["grid"]["m9"]
+    core_x0, _, core_x1, _ = result["core"]
+    first = core_x0 + m9["offset"] + (0 if net == "VDD" else m9["pitch"] / 2)
+    count = int((core_x1 - m9["width"] / 2 - first) // m9["pitch"]) + 1
+    return [round(first + k * m9["pitch"], 4) for k in range(count)]
+
+
 def feed_points(result, net):
-    """Source points of one net: its bumps' pads over their own M9 strap."""
+    """Source points of one net: its bumps' pads over the net's M9 straps."""
     m9 = result["grid"]["m9"]
     half = result["bumps"]["pad"] / 2
+    straps = m9_straps(result, net)
     points = []
     for bump in result["bumps"]["sites"]:
         if bump["net"] != net:
             continue
-        if net == "VDD":
-            left = bump["x"] - m9["spacing"] / 2 - m9["width"]
-        else:
-            left = bump["x"] + m9["spacing"] / 2
-        xs = [left + m9["width"] * f for f in (1 / 6, 1 / 2, 5 / 6)]
+        xs = [x for x in straps
+              if bump["x"] - half <= x - m9["width"] / 2 and x + m9["width"] / 2 <= bump["x"] + half]
+        if len(xs) < 2:
+            sys.exit(f"{net} bump at {bump['x']} {bump['y']} covers {len(xs)} M9 straps")
         steps = int(half // FEED_STEP)
         ys = [bump["y"] + FEED_STEP * k for k in range(-steps, steps + 1)]
         points.extend(["M9", round(x, 3), round(y, 3)] for x in xs for y in ys)

@@ -9,14 +9,20 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_PARTITION_VIEWS)/krg_partitio
 
 # Clock tree
 #
+# core_clk runs on a trunk of our own from the west entry to a tap at each
+# partition row in the west and east strips and two in the north strip
+# (top_clock_trunk.tcl), and the tree builder builds only the leaves under
+# the taps. The partitions' clock pins hang on a spine of their own, early by
+# the insertion delay of their views. Delay buffers balance the taps and the
+# partitions once the leaves are built, and again before global routing
+# against a first global route (top_clock_balance.tcl, top_clock_grt.tcl).
 # The SRAM clock pins leave the tree before it is built and join the leaf
 # beside them afterwards, so that they are clocked with the registers that
-# read them. The partitions' clock pins are sinks whose insertion delay comes
-# from their views, so the tree reaches them early by that much. Repair waits
-# for the hook, which reads the SDC again once the tree is built, because the
-# port budgets count from the registers' mean arrival. Port registers must
-# stay within 30 ps of that mean, which bounds the skew. The hook also delays
-# axi_clk's tree to meet core_clk's, which waits for the partitions.
+# read them. Repair waits for the hook, which reads the SDC again once the
+# tree is built, because the port budgets count from the registers' mean
+# arrival. Port registers must stay within 30 ps of that mean, which bounds
+# the skew. The hook also delays axi_clk's tree to meet core_clk's, which
+# waits for the partitions.
 export TOP_SDC = $(PROJECT_ROOT)/constraints/krg_top.sdc
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_cts_prepare.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_repair.tcl
@@ -37,6 +43,13 @@ export ROUTED_HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # Routing
+#
+# A few gcells at the partitions' west edges stay over capacity after global
+# routing, where the strip's wires turn into the channels (2% of the die at
+# most, under one track a crowded gcell, top runs 38 to 49), and detailed
+# routing is left to settle them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_clock_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_slack.tcl
 
 # Final stages: the partition's own GDS goes into the top's; the SRAMs have
