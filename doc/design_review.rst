@@ -237,3 +237,45 @@ sign-off and flat timing.
        repair buffers it.
      - Flat timing (checks run 3 in the run records).
 
+   * - R27
+     - The shared dispatch bus reached the northern and southern partitions'
+       input registers across 220 um of the column in one cycle, and the
+       partitions' ready bits and squeeze counts came back the same way
+       (-14 to -21 ps flat, partition 3 to the sequencer at the top).
+     - Medium
+     - A register stage per partition row in the west strip for the bus,
+       the ready bits and the squeeze counts, and a second mid-column stage
+       for the ready bits and squeeze counts. ``BUSY_CYCLES`` goes from 9 to
+       11 and the job latency from 41 to 42 cycles.
+     - The dispatch round trip model in ``murphi/`` (fails at 9), every
+       top bench run, latency 42 cycles.
+   * - R28
+     - The seed table SRAM's write data came straight from the AXI staging
+       registers across the north strip, and its 50 ps of hold at every
+       corner padded those paths until they missed setup at SS by up to
+       100 ps (255 endpoints, top run 35).
+     - Medium
+     - Write registers in the core domain beside the macro's pins capture
+       the index and the seed when a commit is taken and write the macro a
+       cycle later; the acknowledge follows the write.
+     - reset_axi, reset_both, table_rewrite and the AXI and seed unit
+       bench.
+   * - R29
+     - ``noc_ready`` came from the west strip's reset register, which
+       also drives the ingress logic and sits far from the pin (-31.5 ps at
+       the top, -107.6 ps flat).
+     - Low
+     - ``noc_ready`` has a register pair of its own, loaded from the
+       synchronizer and placed beside its pin.
+     - reset_core, reset_both and the four-state runs.
+   * - R30
+     - The top's power grid broke the DRC deck: M9 straps 6 um wide against
+       2 um at most, and grid vias on the register files' M4 pins drawn as
+       an even multiple of the M4 width. The partition's sampled DRC windows
+       had missed the second.
+     - High
+     - M9 straps of 1.8 um alternate across the die; every grid via on a
+       macro's M4 pin has one row of cuts and an M4 shape of 0.072 um inside
+       the pin. A tie cell drives each constant output port of the
+       partition, which also clears the LVS shorts of R25.
+     - DRC and LVS of both levels' whole sign-off runs.

@@ -40,3 +40,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 34,top,final,-14.0,-137,-20.2,0,,,,routed hold margin 25 ps: no change; taken back
 35,top,final,-78.4,-8702,-14.1,0,,,,partitions' constant low index bits left unconnected (LVS shorts); whole sign-off run
 36,top,final,-73.5,-11940,-43.2,0,,,,NoC inputs held out of hold repair before routing; taken back
+9,partition,final,,,,0,4,,79195,tie cell per constant port; grid vias on the register files widened to 0.120 um: M4.AUX.3 at the macros' edges
+10,partition,final,,,,0,0,,79195,grid vias narrowed to 0.072 um inside the pins; DRC and LVS pass; VSS drop 0.642% at the register files' clock buffers
+11,partition,final,25.2,0.0,6.9,0,0,15767,79195,rows reach 1 um from the register files; whole sign-off PASS

@@ -4,18 +4,18 @@ krg_partition,bench_coefficients_per_kilocycle,3520.8
 krg_partition,bench_cycles,9501
 krg_partition,bench_window_end_ns,5165.2
 krg_partition,bench_window_start_ns,50.3
-krg_partition,cell_area_um2,15760.3
+krg_partition,cell_area_um2,15766.8
 krg_partition,core_area_um2,26197.6
 krg_partition,die_area_um2,26934
 krg_partition,excepted_endpoints,0
 krg_partition,exceptions,3
-krg_partition,hold_slack_ns,0.008086
+krg_partition,hold_slack_ns,0.006877
 krg_partition,period_ns,0.66667
-krg_partition,power_mw,126.557
-krg_partition,setup_slack_ns,0.021815
+krg_partition,power_mw,126.476
+krg_partition,setup_slack_ns,0.025169
 krg_partition,synth_cells,79195
 krg_partition,timed_endpoints,111169
-krg_partition,wire_length_um,749799
+krg_partition,wire_length_um,748359
 krg_top,bench_candidates_per_kilocycle,28000
 krg_top,bench_coefficients_per_kilocycle,13973.3
 krg_top,bench_job_latency_cycles,41
