@@ -671,7 +671,7 @@ north end, with 10 um channels between them.
      - AXI slave, registers, prime table, seed table and job queue macros,
        sequencer
    * - West strip
-     - 20 um wide
+     - 22.2 um wide
      - NoC ingress with ``noc_ready``'s flops, lane skid buffers, job port,
        dispatch bus, a row stage beside each partition (dispatch in, ready
        bits and squeeze count out), clock entry
@@ -679,7 +679,7 @@ north end, with 10 um channels between them.
      - 201 x 566 um (4 x 134 + 3 x 10)
      - ``u_partition0`` to ``u_partition3``, north to south
    * - East strip
-     - 16.2 um wide (rows beside a partition need 14 um for their taps)
+     - 14 um wide (rows beside a partition need 14 um for their taps)
      - Output registers and skid buffers of the four lanes
    * - Core region (in a partition)
      - 82 x 43.5 um, four in a 2 x 2 array in the western 168 um, 67% full
@@ -708,13 +708,24 @@ north to south, so east-west traffic enters and leaves each partition at its
 own edges. The partitions route on M1 to M6. The clock enters in the west
 strip.
 
+From the entry, ``core_clk`` runs on a trunk of repeaters up and down the
+west and east strips, crossing to the east strip in the channel at the
+entry. It has a tap for each partition row in both strips, one in each
+channel and two in the north strip, and the tree builder builds only the
+leaves under the taps. The partitions' clock pins hang on a spine of their
+own and are reached earlier by the insertion delay of their views, so that
+their registers and the top's are clocked together. ``axi_clk``'s tree is
+delayed at its root to meet ``core_clk``'s registers.
+
 Power grid
 ----------
 
 Bumps sit at a 50 um pitch over the die, VDD and VSS alternating in both
-directions. Wide M9 straps run north to south under each bump column as a VDD
-and VSS pair, and wide M8 straps run east to west. Each bump feeds its own strap
-through a set of feed points under the pad.
+directions. M9 straps of 1.8 um run north to south across the whole die, VDD
+and VSS alternating at a 6 um pitch, since the DRC deck allows M9 and M8
+shapes of 2 um at most (M9.W.5). Each 16 um pad covers at least two straps of
+its own net and feeds them through a set of feed points. M8 straps of 1.6 um
+run east to west.
 
 A partition's grid ends in east-west M6 straps, which are its power pins. A
 top M8 strap lies over each and connects down through M7 via stacks. The
@@ -722,8 +733,15 @@ partition's M6 pitch and offset (VDD at 6 + 12k um, VSS at 12 + 12k um), and
 the partition row pitch (134 + 10 = 144 um), are therefore multiples of the
 12 um M8 pitch, so every instance sees the
 same straps. The top's own cell strips have M1 and M2 rails and M5 and M6
-straps up to M8. The strap and via plan for the package team is produced by
-the scripts that build the grid.
+straps up to M8, and the SRAMs have M5 straps of their own over their M4
+pins. The strap and via plan for the package team is produced by the scripts
+that build the grid (doc/package.rst).
+
+The grid is sized for the measured power, not for the plan's estimate of
+0.25 W. Each partition draws about 127 mW at the workload and the top's own
+logic about 34 mW, some 540 mW for the block, so the top's grid carries
+almost all of its current down to the partitions' M6 pins. The top's static
+drop is judged with the four partitions' current at their pins.
 
 Risks
 -----

@@ -108,7 +108,9 @@ def main():
     parser.add_argument("--lef", nargs="*", default=None)
     parser.add_argument("--max-util", type=float, default=62.0, help="overall, percent")
     parser.add_argument("--max-region-util", type=float, default=75.0)
-    parser.add_argument("--halo", type=float, default=2.0, help="keep-out around macros, um")
+    # The rows stop 1 um short of the register files, past the last core M5
+    # strap, so that the row ends beside them are fed from both sides
+    parser.add_argument("--halo", type=float, default=1.0, help="keep-out around macros, um")
     parser.add_argument("--chains", type=int, default=8)
     args = parser.parse_args()
 

@@ -50,3 +50,37 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "constant_output"
 names = ["beat_index[0]", "beat_index[1]"]
 reason = "beats carry four consecutive coefficients, so the index of the first is a multiple of four; the interface keeps the full 16-bit index"
+
+# Own checks, each shown failing on a planted fault
+
+# A register file turned over: the floorplan check wants their pins facing west
+[[fault]]
+name = "floorplan_macro_turned"
+build = "sed -i 's/\\(fakeregfile_128x64 + FIXED ( [0-9]* [0-9]* )\\) N ;/\\1 FS ;/' build/krg_partition/3_place.def"
+command = "python3 scripts/check_floorplan.py build/krg_partition/3_place.def"
+says = "FAIL"
+needs = ["build/krg_partition/3_place.def"]
+
+# Every RVT cell made SLVT: the share check allows 28% at most
+[[fault]]
+name = "slvt_share_over"
+build = "sed -i 's/_ASAP7_75t_R /_ASAP7_75t_SL /g' build/krg_partition/3_place.def"
+command = "python3 scripts/slvt_share.py build/krg_partition/3_place.def"
+says = "FAIL: SLVT share"
+needs = ["build/krg_partition/3_place.def"]
+
+# One scan flop's scan input tied low: the shift simulation must lose the chain
+[[fault]]
+name = "scan_chain_cut"
+build = "sed -i '0,/\\.SI([a-z_]*[0-9]*_*)/s//.SI(1'\"'\"'b0)/' build/krg_partition/orfs/results/asap7/krg_partition/base/6_final.v"
+command = "make partition-scan-sim"
+says = "scan shift: FAIL"
+needs = ["build/krg_partition/orfs/results/asap7/krg_partition/base/6_final.v"]
+
+# One AND gate of the final netlist made an OR: equivalence must fail
+[[fault]]
+name = "equiv_gate_swapped"
+build = "sed -i '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' build/krg_partition/orfs/results/asap7/krg_partition/base/6_final.v"
+command = "make partition-equiv"
+says = "FAIL"
+needs = ["build/krg_partition/orfs/results/asap7/krg_partition/base/6_final.v", "build/krg_partition/synth/krg_partition.v"]
