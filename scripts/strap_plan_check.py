@@ -104,11 +104,12 @@ def check_straps(rows, plan, strap_layers):
                     if all(abs(neighbour - other) > TOLERANCE for other in centres):
                         problems.append(f"{layer} {net}: no strap at {neighbour:.3f} um, "
                                         f"one pitch ({pitch} um) from the strap at {centre:.3f} um")
-            if "offset" in spec:
+            # The offset places the first strap of the net the grid starts with
+            first = "VSS" if spec.get("starts_with") == "GROUND" else "VDD"
+            if "offset" in spec and net == first:
                 anchor = (low + spec["offset"]) % pitch
-                if net == "VDD" and not any(abs((centre - anchor + pitch / 2) % pitch - pitch / 2) <= half
-                                            for centre in centres):
-                    problems.append(f"{layer} VDD: no strap at the plan's offset ({spec['offset']} um)")
+                if not any(abs((centre - anchor + pitch / 2) % pitch - pitch / 2) <= half for centre in centres):
+                    problems.append(f"{layer} {net}: no strap at the plan's offset ({spec['offset']} um)")
     return problems
 
 

@@ -26,6 +26,7 @@ sdc = ["constraints/krg_top_shift.sdc"]
 [[macro]]
 name = "krg_partition"
 lef = "$partition/krg_partition.lef"
+gds = "build/krg_partition/orfs/results/asap7/krg_partition/base/6_final.gds"
 lib = { slow = "$partition/krg_partition_slow.lib", typical = "$partition/krg_partition_typ.lib", fast = "$partition/krg_partition_fast.lib" }
 
 [[macro]]
@@ -110,3 +111,22 @@ from = ["scan_in"]
 to = ["u_partition*.scan_in"]
 modes = ["func"]
 reason = "scan data, captured only in shift mode, where scan_clk times it; scan_en is 0 in functional mode"
+
+# Own checks, each shown failing on a planted fault
+
+# Every RVT cell of the placed top made SLVT: the share check allows 28% at most
+[[fault]]
+name = "slvt_share_over"
+build = "sed -i 's/_ASAP7_75t_R /_ASAP7_75t_SL /g' build/krg_top/3_place.def"
+command = "python3 scripts/slvt_share.py build/krg_top/3_place.def"
+says = "FAIL: SLVT share"
+needs = ["build/krg_top/3_place.def"]
+
+# One M9 strap left out of the package team's strap plan: the plan must no
+# longer match the built grid
+[[fault]]
+name = "strap_plan_strap_missing"
+build = "sed -i '/^M9\\.VDD\\.3,/d' build/top/strap_plan.csv"
+command = "make strap-plan-check"
+says = "strap plan check: FAIL"
+needs = ["build/krg_top/6_final.def", "build/top/strap_plan.csv"]

@@ -51,7 +51,9 @@ proc trunk_buffer {name master x y input} {
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $block clktrunk_$name]
+  # A net may not share its buffer's name: the parasitics' reader then
+  # leaves the net's wires out, and the trunk reads 25 ps a stage too fast
+  set net [odb::dbNet_create $block clktrunk_${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   lappend ::clock_trunk(insts) $inst

@@ -34,7 +34,7 @@ add_pdn_stripe -grid top -layer M8 -width $::top_plan(grid.m8.width) \
 # more of its own net's
 add_pdn_stripe -grid top -layer M9 -width $::top_plan(grid.m9.width) \
   -spacing $::top_plan(grid.m9.spacing) -pitch $::top_plan(grid.m9.pitch) \
-  -offset $::top_plan(grid.m9.offset) -starts_with POWER -extend_to_boundary
+  -offset $::top_plan(grid.m9.offset) -starts_with $::top_plan(grid.m9.starts_with) -extend_to_boundary
 
 # The deck wants 45 nm between V6 cuts and wider V8 arrays than pdngen's
 add_pdn_connect -grid top -layers {M1 M2}

@@ -151,8 +151,16 @@ def plan(partition_lef, platform):
             bumps.append({"net": net, "column": column, "row": row,
                           "x": round(bump_x0 + column * BUMP_PITCH, 3),
                           "y": round(bump_y0 + row * BUMP_PITCH, 3)})
+    # The first M9 strap is whichever net's fits first inside the core
     m9_pitch = 2 * (M9_WIDTH + M9_GAP)
-    m9_offset = round((bump_x0 - (M9_WIDTH + M9_GAP) / 2 - core_x0) % m9_pitch, 4)
+    vdd_offset = (bump_x0 - (M9_WIDTH + M9_GAP) / 2 - core_x0) % m9_pitch
+    vss_offset = (vdd_offset + m9_pitch / 2) % m9_pitch
+    m9_first = "VDD"
+    m9_offset = vdd_offset
+    if M9_WIDTH / 2 <= vss_offset < vdd_offset:
+        m9_first = "VSS"
+        m9_offset = vss_offset
+    m9_offset = round(m9_offset, 4)
 
     return {
         "die": [0.0, 0.0, die_x1, die_y1],
@@ -172,7 +180,8 @@ def plan(partition_lef, platform):
             "m6": {"width": M6_WIDTH, "pitch": M6_PITCH},
             "m7": {"width": M7_WIDTH, "pitch": M7_PITCH},
             "m8": {"width": M8_WIDTH, "pitch": m8_pitch, "spacing": m8_spacing, "offset": m8_offset},
-            "m9": {"width": M9_WIDTH, "pitch": m9_pitch, "spacing": M9_GAP, "offset": m9_offset},
+            "m9": {"width": M9_WIDTH, "pitch": m9_pitch, "spacing": M9_GAP, "offset": m9_offset,
+                   "starts_with": "POWER" if m9_first == "VDD" else "GROUND"},
         },
         "bumps": {"pitch": BUMP_PITCH, "pad": PAD, "columns": columns, "rows": rows,
                   "x0": bump_x0, "y0": bump_y0, "sites": bumps},
@@ -183,7 +192,8 @@ def m9_straps(result, net):
     """Centres of one net's M9 straps across the core."""
     m9 = result["grid"]["m9"]
     core_x0, _, core_x1, _ = result["core"]
-    first = core_x0 + m9["offset"] + (0 if net == "VDD" else m9["pitch"] / 2)
+    leads = (m9["starts_with"] == "POWER") == (net == "VDD")
+    first = core_x0 + m9["offset"] + (0 if leads else m9["pitch"] / 2)
     count = int((core_x1 - m9["width"] / 2 - first) // m9["pitch"]) + 1
     return [round(first + k * m9["pitch"], 4) for k in range(count)]
 
