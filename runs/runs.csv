@@ -43,3 +43,13 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 9,partition,final,,,,0,4,,79195,tie cell per constant port; grid vias on the register files widened to 0.120 um: M4.AUX.3 at the macros' edges
 10,partition,final,,,,0,0,,79195,grid vias narrowed to 0.072 um inside the pins; DRC and LVS pass; VSS drop 0.642% at the register files' clock buffers
 11,partition,final,25.2,0.0,6.9,0,0,15767,79195,rows reach 1 um from the register files; whole sign-off PASS
+37,top,grt,,,,,,,,row stages, seed write registers, split M9 straps; job queue moved between bump rows; prime table spilled to the east strip; global route overflow
+38,top,grt,,,,34789,,,,row stages held beside their partitions, bus mid-column; overflow beside P1
+39,top,grt,,,,33725,,,,bus and seed stages beside the channel under P0; overflow there
+41,top,grt,,,,291667,,,,prime table held in the north-east; wire 1.5 mm; taken back
+43,top,grt,-150.1,-13925.1,-16.1,5667,,,,bus at the north end of the strip; routes but the bus reaches P3's row 122 ps late
+47,top,grt,,,,1810,,,,row stages free; bus mid-column with the channel; seed stage beside the channel under P0
+50,top,route,,,,3818,7259,,,global route allowed to overflow; detailed routing stops with 7259 violations at the channel under P0
+52,top,final,-68.1,-2162,-77.0,12,0,,,west strip 22.2 um; seed stage beside the lower part of P0; core_clk trunk; routes clean; sign-off timed the trunk unannotated
+53,top,final,-81.1,-7578,-74.1,,0,,,trunk repeaters every 60 um; taken back
+54,top,final,1.6,0.0,7.8,,0,,,trunk nets named apart from their buffers; sign-off slack and clocks pass
