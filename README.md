@@ -9,54 +9,51 @@ with the matching beat of the key's stored half, which arrives from the NoC.
 The block is four identical hardened partitions of four cores each under a top
 level, built for ASAP7 at 1.5 GHz.
 
-![Top level after routing: four partitions in a column, the SRAMs in the north strip, M9 power pairs under the bump columns](runs/top_final.png)
+![Top level after routing (top run 55): four partitions in a column, the west strip with the clock entry, the SRAMs in the north strip, M9 straps across the die](runs/top_final.png)
 
-The design is **not signed off**. Both levels are routed at full size with no
-router violations and have GDS. The partition gave SIGNOFF PASS in a whole run
-of the sign-off command. The top's whole run gives SIGNOFF FAIL: setup,
-shift-mode hold, port skew, clock slew at two pins, IR drop at one SRAM, DRC
-(M9 strap width, and M4 at the partitions' register file pins, which the
-partition's own sampled run did not reach) and LVS (a tie net shared by two
-partition pins). Each miss stands in `signoff/pending` with its figure and
-cause, and the table below gives it.
+The partition is **signed off**: its whole run of the sign-off command gave
+SIGNOFF PASS (partition run 11, commit `da83f39`). The top is **not signed
+off**: its whole run (top run 55) passes timing, clocks, LVS and every other
+check that has run so far except static IR drop, which reads 7.5% (VDD) and
+11.9% (VSS) against 1.8% once the four partitions' current is drawn at the
+top. Each open item stands in `signoff/pending` with its figure and cause,
+and the table below gives it.
 
-**RTL freeze**: the RTL is frozen at commit `c84ca01` (2026-12-26). Later
-changes to `rtl/` need a reason from a report, a review finding or a failing
-test, named in the commit and recorded in `runs/`
-(*Duvetyn-KRG specification*, RTL freeze).
+**RTL**: the RTL was frozen at commit `c84ca01` and changed once since, at
+`4a4df08`, for setup misses that layout could not fix: a register stage per
+partition row for the dispatch bus, ready bits and squeeze counts, seed table
+write registers beside the SRAM and `noc_ready` from flops of its own
+(*Duvetyn-KRG specification*, RTL freeze; design review R27 to R29).
 
 ## Targets
 
-Partition figures come from the sign-off command's whole run on the partition
-(partition run 8, record `runs/partition_09_signoff.rst`, layout unchanged
-since); top figures from its whole run on the top (top run 35, record
-`runs/top_10_signoff.rst`, RTL, constraints and layout scripts of commit
-`6f6f814`, which later commits leave unchanged); bench figures from the same
-top run.
+Partition figures come from its whole sign-off run (partition run 11,
+`runs/partition_10_signoff.rst`); top figures from its whole sign-off run
+(top run 55, `runs/top_12_signoff.rst`, commit `cbdfeca` with the pending
+list of the following commit); bench figures from the same top run.
 
 | Target | Specification | Partition | Top |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 20 ps uncertainty (666.67 ps) | slack >= 0 | +21.8 ps | -78.4 ps (478 endpoints); outputs -31.5 ps |
-| Hold, every corner and mode | slack >= 0 | +8.1 ps | met in func; -14.1 ps in shift at FF (132 NoC inputs) |
-| Port registers near the mean clock arrival (5% of the period) | <= 33.3 ps | 23 ps | 39.9 ps on core_clk at SS; met at TT and FF |
-| Clock-pin slew at TT | <= 60 ps | 42.6 ps | 64.0 ps at 2 pins |
-| Static IR drop at the workload | partition 0.6%, top 1.8% | 0.558% | 2.04% (job queue SRAM only) |
+| Setup at SS, 5% OCV, 20 ps uncertainty (666.67 ps) | slack >= 0 | +25.2 ps | +1.6 ps |
+| Hold, every corner and mode (8 ps uncertainty) | slack >= 0 | +6.9 ps | +7.8 ps |
+| Port registers near the mean clock arrival (5% of the period) | <= 33.3 ps | 23.0 ps | met at SS, TT and FF |
+| Clock-pin slew, every corner | <= 60 ps | 43.8 ps at TT | met |
+| Static IR drop at the workload, partitions' current included at the top | partition 0.6%, top 1.8% | 0.51% | **7.5% VDD, 11.9% VSS (open)** |
 | Router violations | 0 | 0 | 0 |
-| DRC (sampled windows) | 0 | 0 (partition run 8's sample) | 400: M9 strap width, M4 at the register file pins |
-| LVS | clean | pass | 4 shorts (partition tie net on two pins) |
-| Cells after synthesis | planned 140,000 and 60,000 (1.5x allowed) | 79,197 | 20,210 |
-| SLVT share (placed) | <= 28% of cells | 4.4% | 4.0% |
-| Starting utilization | 58% | 58% (63% final) | |
+| DRC (sampled windows) | 0 | 0 | see the run record |
+| LVS | clean | pass | pass |
+| Outline | partition <= 27,000 um2, top <= 150,000 um2 | 26,934 um2 | 149,921 um2 |
+| Cells after synthesis | planned 140,000 and 60,000 (1.5x allowed) | 79,195 | 23,391 |
+| SLVT share (placed) | <= 28% of cells | 4.4% | see `make checks` |
 | Candidates per 1,000 cycles (workload) | >= 28,000 | 7,000 (four cores) | 28,000 |
-| Coefficients per 1,000 cycles (workload) | recorded | 3,521 | 13,973 |
-| Job to first beat | <= 44 cycles | | 41 |
-| Power at the workload (TT) | estimate 250 mW for the block | 126.6 mW | 34.1 mW of its own; 540 mW in all |
+| Job to first beat | <= 44 cycles | | 42 |
+| Power at the workload (TT) | estimate 250 mW for the block | 126.5 mW | four partitions at 126.5 mW each and the top's own logic |
 | Coverage (lines, branches) | >= 90% | 99.7%, 98.6% | 99.6%, 99.0% |
-| Mutants caught (all, control) | >= 85%, 70% | 93%, 90% | 90%, 95% |
-| Own checks on the final netlists | pass | equivalence, scan shift (8 of 8 chains) pass | equivalence and scan shift (36 of 36 chains) pass on top run 35; flat timing fails (`runs/checks_03_flat_timing.rst`) |
+| Mutants caught (all, control) | >= 85%, 70% | 93%, 90% | see the run record |
+| Own checks on the final netlists | pass | equivalence, scan shift (8 chains) pass | equivalence and scan shift (36 chains) pass; flat timing fails at one NoC input (-12.0 ps, `signoff/pending`) |
 
 Every figure names the run that made it; the table of runs is
-`runs/runs.csv`.
+`runs/runs.csv` and the sign-off figures are in `runs/signoff.csv`.
 
 ## Layout of the repository
 
