@@ -1,29 +1,308 @@
 Duvetyn-KRG integration notes
 =============================
 
-These notes are for the team that places ``krg_top`` in the chip and builds
-the NoC sender and the MAC receiver around it. Ports and registers are in
-*Duvetyn-KRG interface*, and budgets in *Duvetyn-KRG specification*.
+``krg_top`` is a hard block of 239.544 x 625.86 um on ASAP7. It holds four
+hardened ``krg_partition`` instances in a column, ``u_partition0`` at the
+north end, and runs at 1.5 GHz on ``core_clk``, with its AXI4-Lite slave on
+``axi_clk``. These notes are for the team that places it in the chip and
+builds the NoC sender and the MAC receiver around it. Ports and registers are
+described in *Duvetyn-KRG interface*, and the derivation of the port budgets
+in *Duvetyn-KRG specification*, Timing.
+
+Pin map by edge
+---------------
+
+Each interface has the edge that faces its neighbour. The NoC and MAC lanes
+are placed beside their partitions, so lane p enters and leaves the block
+level with ``u_partition<p>``. Pins on the west and east edges are on M4, and
+pins on the north and south edges on M5. Each is a 0.084 x 0.024 um shape at
+the die edge, at least 0.128 um from the next pin and 1 um clear of the
+corners.
+
+``flow/scripts/top_pins.tcl`` gives each group a region of its edge, taken
+from the floorplan plan. A lane's region is its partition's height less 1 um
+at each end. The clock entry shares 6 um in the middle of the channel between
+``u_partition1`` and ``u_partition2`` with the core reset and the NoC
+handshake, so the ``core_clk`` trunk reaches every lane alike. The placed
+positions below are pin centres in the routed top of top run 55, and the top's
+abstract (``lef/krg_top.lef`` under Hand-off views) has the same pin shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge, layer
+     - Ports
+     - Region (um)
+     - Placed (um)
+   * - West (x = 0), M4
+     - NoC lane 0: ``noc_data[127:0]``, ``noc_lane_valid[0]``,
+       ``noc_lane_slot[1:0]``, ``noc_credit[3:0]``
+     - y 441.640 to 573.640
+     - y 441.708 to 523.308
+   * -
+     - NoC lane 1: ``noc_data[255:128]``, ``noc_lane_valid[1]``,
+       ``noc_lane_slot[3:2]``, ``noc_credit[7:4]``
+     - y 297.640 to 429.640
+     - y 308.268 to 427.884
+   * -
+     - NoC lane 2: ``noc_data[383:256]``, ``noc_lane_valid[2]``,
+       ``noc_lane_slot[5:4]``, ``noc_credit[11:8]``
+     - y 153.640 to 285.640
+     - y 204.684 to 265.644
+   * -
+     - NoC lane 3: ``noc_data[511:384]``, ``noc_lane_valid[3]``,
+       ``noc_lane_slot[7:6]``, ``noc_credit[15:12]``
+     - y 9.640 to 141.640
+     - y 60.684 to 141.612
+   * -
+     - ``core_clk``, ``core_rst_n``, ``noc_valid``, ``noc_ready``
+     - y 288.640 to 294.640
+     - y 288.684 to 294.636 (``core_clk`` at 294.540)
+   * -
+     - ``job_valid``, ``job_ready``, ``job_desc[63:0]``
+     - y 576.640 to 623.860
+     - y 576.684 to 623.820
+   * - East (x = 239.544), M4
+     - MAC lane 0: ``mac_valid[0]``, ``mac_ready[0]``, ``mac_error[0]``,
+       ``mac_slot[1:0]``, ``mac_limb[7:0]``, ``mac_index[15:0]``,
+       ``mac_regen[127:0]``, ``mac_stored[127:0]``
+     - y 441.640 to 573.640
+     - y 446.604 to 532.428
+   * -
+     - MAC lane 1, bits likewise (``mac_regen[255:128]`` and so on)
+     - y 297.640 to 429.640
+     - y 322.764 to 388.908
+   * -
+     - MAC lane 2
+     - y 153.640 to 285.640
+     - y 178.860 to 278.028
+   * -
+     - MAC lane 3
+     - y 9.640 to 141.640
+     - y 35.052 to 141.612
+   * - North (y = 625.86), M5
+     - Every ``axi_*`` port, ``axi_clk`` and ``axi_rst_n`` included
+     - x 105.250 to 237.544
+     - x 105.324 to 122.700 (``axi_clk`` at 114.924), but the unread
+       ``axi_wstrb``, ``axi_awprot`` and ``axi_arprot`` at x 231.084 to
+       237.516
+   * - South (y = 0), M5
+     - ``scan_en``, ``test_mode``, ``scan_in[35:0]``, ``scan_out[35:0]``
+     - x 2.000 to 237.544
+     - x 3.276 to 237.228 (``test_mode`` at 62.988, ``scan_en`` at 102.060)
+
+The AXI4-Lite region starts at the east side of the seed table, beside the
+slave. The placement script also allows M6 on the west and east
+edges and M7 on the north and south edges, but no pin of top run 55 uses them.
+
+The supplies are on M9 straps of 1.8 um that run over the whole die height,
+VSS and VDD alternating 3 um apart, from a first VSS strap at x = 2.372 to
+4.172 um and a first VDD strap at x = 5.372 to 7.172 um. There are 40 VSS and
+39 VDD straps. The abstract gives them as the supply pins.
 
 Clocks
 ------
 
 ``axi_clk`` must be ``core_clk`` divided by two, with rising edges aligned.
-The skew between the ``core_clk`` and ``axi_clk`` pins must stay within
-20 ps, rising edge to rising edge, at every corner. The block has no
-synchronizers between the two clocks, and its constraints assume this skew on
-every path between them. In shift mode, ``scan_clk`` (10 ns) drives both
-clock ports with ``scan_en`` and ``test_mode`` at 1.
+The block has no synchronizers between the two clocks, and every path between
+them is a single-cycle path of 666.67 ps.
 
-The port budgets are 330 ps outside the block for the NoC and the job port,
-270 ps for the MAC link and 660 ps for AXI4-Lite on ``axi_clk``, measured from
-the mean clock arrival at the block's port registers. The return signal of a
-handshake has the same budget.
+Skew between core_clk and axi_clk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The skew between the ``core_clk`` and ``axi_clk`` pins must stay within
+20 ps, rising edge to rising edge, at every corner (*Duvetyn-KRG
+specification*, Clocks and resets, and *Duvetyn-KRG interface*, Clocks and
+resets). The constraints add this skew to the clock uncertainty of every path
+between the two clocks, in both directions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Uncertainty
+     - Within one clock
+     - Between ``core_clk`` and ``axi_clk``
+   * - Setup
+     - 20 ps
+     - 40 ps
+   * - Hold
+     - 8 ps
+     - 28 ps
+
+The layout's constraints (``constraints/krg_top.sdc``) and sign-off's
+functional mode (``constraints/krg_top_func.sdc``) set the same figures. A
+chip that cannot hold the pins within 20 ps must time the paths between the
+clocks again with its own figure.
+
+Port budgets
+------------
+
+A port budget is the time left to the outside, counted from the mean clock
+arrival at the top's own registers of the port's clock, not from the clock
+pin. The partitions' registers do not count towards that mean. The input
+delay runs from that edge to the signal at the pin, and the output delay is
+what the outside needs from the pin to its capturing register, setup
+included. Every input is timed as driven by a ``BUFx4_ASAP7_75t_R``, and every
+output with a 4 fF load. The return signal of a handshake has the budget of
+its port.
+
+.. list-table:: Functional mode (func)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+   * - NoC ingress and job port: ``noc_valid``, ``noc_data``,
+       ``noc_lane_valid``, ``noc_lane_slot``, ``job_valid``, ``job_desc`` in,
+       ``noc_ready``, ``noc_credit``, ``job_ready`` out
+     - ``core_clk``
+     - 330 ps, 0 ps
+     - 330 ps, 0 ps
+   * - MAC link: ``mac_ready`` in, every other ``mac_*`` port out
+     - ``core_clk``
+     - 270 ps, 0 ps
+     - 270 ps, 0 ps
+   * - AXI4-Lite channels
+     - ``axi_clk``
+     - 660 ps, 0 ps
+     - 660 ps, 0 ps
+   * - ``scan_in`` and ``scan_out`` of chains 0, 1 and 4 to 35
+     - ``core_clk``
+     - 330 ps, 0 ps (hold only)
+     - 330 ps, 0 ps (hold only)
+   * - ``scan_in`` and ``scan_out`` of chains 2 and 3
+     - ``axi_clk``
+     - 330 ps, 0 ps (hold only)
+     - 330 ps, 0 ps (hold only)
+   * - ``scan_en``, ``test_mode``
+     - held at 0
+     -
+     -
+
+The scan ports keep only their hold check in the func mode, because
+``scan_en`` at 0 stops every chain. The reset pins are asynchronous and have
+no budget. Inside, each reaches only the first stage of its synchronizer,
+within 300 ps of the pin, and that wire's hold is not timed.
+
+In the shift mode the tester drives and samples every port but the clocks,
+the reset pins included, with a maximum input and output delay of 2000 ps and
+a minimum of 0 ps against the mean arrival of ``scan_clk`` (see Scan chains
+and test controls).
+
+The func budgets are set in ``constraints/krg_top_budgets.sdc`` and the shift
+budgets in ``constraints/krg_top_shift.sdc``. The hand-off constraints carry
+both as plain numbers.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+A neighbour's registers are clocked together with the block's when the chip's
+tree reaches the block's clock pin earlier by the block's mean insertion
+delay, for ``core_clk`` 544.4 ps at SS. The hand-off Liberty views hold these
+latencies, so a chip-level timing run with them needs nothing from the tables
+below. The figures are from the clock report of the routed top of top run 55
+(``build/top/clock_report/6_final.txt``), in ps from the clock pin.
+
+.. list-table:: Mean clock arrival at the top's registers
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk``, all 6,259 registers
+     - ``core_clk``, 1,716 port registers
+     - ``axi_clk``, all 2,892 registers
+     - ``axi_clk``, 100 port registers
+   * - SS
+     - 544.4
+     - 545.6
+     - 572.2
+     - 570.8
+   * - TT
+     - 394.2
+     - 395.5
+     - 402.9
+     - 402.7
+   * - FF
+     - 308.1
+     - 309.1
+     - 307.1
+     - 307.8
+
+Budgets count from the mean of all the top's registers on the clock, and the
+mean of the port registers alone is within 1.4 ps of it. Sign-off requires
+every register on a port path to lie within 5% of the period of that mean at
+every corner, which is 33.3 ps for ``core_clk`` and 66.7 ps for ``axi_clk``.
+Note that the limit applies to each register's distance from the mean and not
+to the spread between the earliest and the latest, which exceeds 33.3 ps on
+``core_clk`` at every corner. Top run 55 meets the limit at all three corners.
+
+.. list-table:: Port registers against the mean
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` earliest to latest (spread)
+     - ``core_clk`` farthest from the mean, limit 33.3
+     - ``axi_clk`` earliest to latest (spread)
+     - ``axi_clk`` farthest from the mean, limit 66.7
+   * - SS
+     - 521.5 to 558.2 (36.8)
+     - 23.0
+     - 566.2 to 575.9 (9.7)
+     - 6.0
+   * - TT
+     - 376.0 to 414.3 (38.3)
+     - 20.1
+     - 398.7 to 410.9 (12.2)
+     - 7.9
+   * - FF
+     - 286.6 to 331.2 (44.6)
+     - 23.1
+     - 303.5 to 317.9 (14.4)
+     - 10.8
+
+The partitions' clock pins are reached earlier than the top's registers by the
+insertion delay of the partition's view, 295.2 ps at SS, 211.8 ps at TT and
+164.5 ps at FF. In the table below the figure in parentheses is the arrival at
+the partition's registers, pin plus view, so the partitions' registers are
+clocked 3.4 to 17.2 ps after the top's own mean. The memories' clock pins are
+on ``core_clk`` as well.
+
+.. list-table:: Clock arrival at the macros' clock pins
+   :header-rows: 1
+
+   * - Clock pin
+     - SS
+     - TT
+     - FF
+   * - ``u_partition0/core_clk``
+     - 258.9 (554.2)
+     - 191.1 (402.9)
+     - 151.2 (315.8)
+   * - ``u_partition1/core_clk``
+     - 266.4 (561.6)
+     - 192.4 (404.2)
+     - 149.4 (313.9)
+   * - ``u_partition2/core_clk``
+     - 265.6 (560.7)
+     - 190.3 (402.0)
+     - 147.1 (311.6)
+   * - ``u_partition3/core_clk``
+     - 260.7 (555.9)
+     - 188.7 (400.5)
+     - 146.9 (311.5)
+   * - ``u_job_queue.u_ram.u_macro/clk``
+     - 582.3
+     - 422.2
+     - 330.2
+   * - ``u_seed_table.u_ram.u_macro/clk``
+     - 592.4
+     - 429.5
+     - 335.3
 
 Reset sequencing
 ----------------
 
-Each reset pin must stay low for at least four cycles of its own clock. A
+Each reset pin must stay low for at least four cycles of its own clock. An
 AXI reset acts two ``axi_clk`` cycles after its pin falls and ends two cycles
 after it rises. The core reset does the same three ``core_clk`` cycles after
 its pin.
@@ -88,6 +367,186 @@ slot. It is the only beat of that job, and its data and index are zero. The
 receiver must treat that job as failed and move to the slot's next job, rather
 than wait for beats that will not come. ``ERROR_COUNT`` and ``ERROR`` report
 the same jobs to the host.
+
+Scan chains and test controls
+-----------------------------
+
+Every flop of the block is a scan flop, on 36 chains from ``scan_in[35:0]`` to
+``scan_out[35:0]`` on the south edge. Chains 0 to 3 are the top's own. Chain
+4 + 8p + i is chain i of partition p and runs through the partition's own
+scan ports. Each chain stays within one clock tree. The top's chains 2 and 3
+hold the ``axi_clk`` flops, and every other chain is on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clock pins
+   * - Functional
+     - 0
+     - 0
+     - ``core_clk`` and ``axi_clk``
+   * - Shift
+     - 1
+     - 1
+     - ``scan_clk`` (10 ns) on both
+   * - Capture
+     - 0
+     - 1
+     - ``scan_clk`` (10 ns) on both
+
+``test_mode`` stays at 1 for the whole test and reaches only the partitions,
+where it selects each partition's bypass in front of its local reset
+register. The shift-mode constraints (``constraints/krg_top_shift.sdc``) time
+shift and capture at ``scan_clk`` with the budgets given under Port budgets.
+At-speed capture is not constrained.
+
+The chains below are those of top run 55 over the partition of partition
+run 11. A chain marked inverted has an odd number of inversions between its
+ends, so the bit shifted out is the complement of the bit shifted in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+     - Flops a chain
+     - Inverted
+   * - 0
+     - top
+     - ``core_clk``
+     - 3,129
+     - yes
+   * - 1
+     - top
+     - ``core_clk``
+     - 3,130
+     - no
+   * - 2, 3
+     - top
+     - ``axi_clk``
+     - 1,446
+     - no
+   * - 4 + 8p + i, for i = 0, 1, 3, 4, 6
+     - partition p
+     - ``core_clk``
+     - 2,736
+     - no
+   * - 4 + 8p + i, for i = 2, 5, 7
+     - partition p
+     - ``core_clk``
+     - 2,737
+     - yes
+
+That is 9,151 flops at the top and 21,891 in each partition, 96,715 in all.
+The longest chain has 3,130 flops, so one load at ``scan_clk`` takes 31.3 us.
+Chains are stitched by location after the first global placement, so their
+lengths, order and inversions can change with every layout run. Pattern
+generation must take them from the stitch log of the run that is taped out.
+
+``make scan-sim`` simulates a shift through every chain of both levels' final
+netlists and compares what comes out with what went in. On top run 55 it
+passed all 36 chains of the top and all 8 of the partition (partition
+run 11). Capture is not simulated.
+
+Bump map and supply current
+---------------------------
+
+The block is fed from a flip-chip bump array over the whole die. *krg_top
+power interface for the package* describes the array, the straps and via
+arrays, and the strap table that ``make strap-plan`` writes for the package
+design. Its straps and bump origin are still those of top run 35, with 6 um
+M9 straps on a die of 239.436 um, so the figures here are of the current plan
+and top run 55's grid.
+
+The array has 5 columns and 13 rows at a 50 um pitch in both directions,
+centred on the die. The bump in column c and row r is centred at
+(19.772 + 50c, 12.93 + 50r) um and is VDD when c + r is even, so VDD and VSS
+alternate in both directions and the south-west bump is VDD. That gives
+33 VDD and 32 VSS bumps. A 16 um square pad is reserved around each centre,
+and it covers three M9 straps of its own net. The bump's own pad and
+opening are for the package design to set within it.
+
+The current below is the power at the workload (TT) over the 0.7 V supply,
+shared evenly among the bumps and among each partition's supply pins, because
+top run 35's sign-off drew no current in the partitions and gives no split
+between bumps. No power figure of top run 55 is recorded yet, so the
+top's own figure is that of top run 35, which predates the row stages and the
+``core_clk`` trunk. The partition's figure is of partition run 11. The grid
+must keep the static drop within 3% a rail at 1.25 times the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Workload
+     - 1.25 x workload
+   * - Power of the top's own cells and memories (top run 35)
+     - 34.1 mW
+     - 42.7 mW
+   * - Power of four partitions (4 x 126.5 mW, partition run 11)
+     - 505.9 mW
+     - 632.4 mW
+   * - Power in all
+     - 540.0 mW
+     - 675.0 mW
+   * - Current in each rail (VDD, VSS)
+     - 771 mA
+     - 964 mA
+   * - Current in a VDD bump (33 bumps)
+     - 23.4 mA
+     - 29.2 mA
+   * - Current in a VSS bump (32 bumps)
+     - 24.1 mA
+     - 30.1 mA
+   * - Current of one partition, each rail
+     - 180.7 mA
+     - 225.9 mA
+   * - Current in a partition supply pin (11 a net)
+     - 16.4 mA
+     - 20.5 mA
+
+SRAM power and timing
+---------------------
+
+The kit's memories (``fakeram7_64x256``, ``fakeram7_128x64`` and
+``fakeregfile_128x64``) are placeholders with a model, an abstract and a
+typical Liberty view. Their power is therefore taken as given by *Duvetyn-KRG
+specification*, Power and IR drop, and every power and drop figure that
+includes them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Instances
+     - Power taken, each
+   * - ``fakeram7_64x256``
+     - Seed table
+     - 1 at the top
+     - 6.0 mW
+   * - ``fakeram7_128x64``
+     - Job queue
+     - 1 at the top
+     - 2.0 mW
+   * - ``fakeregfile_128x64``
+     - Window
+     - 2 in each partition, 8 in all
+     - 4.0 mW
+
+Sign-off adds the given figure to each instance on top of the power that the
+macro's Liberty view states. With both, the memories account for 24.5 mW of
+the partition's 126.5 mW (partition run 11) and 16.3 mW of the top's 34.1 mW
+(top run 35).
+
+The typical view serves at SS and FF as well, so the constraints of both
+levels derate the memories' cell delays by 10% (late 1.10, early 0.90) in
+``constraints/krg_top_macros.sdc`` and ``constraints/krg_partition_macros.sdc``.
+The memories have no layout, as noted under Hand-off views.
 
 Hand-off views
 --------------
@@ -172,3 +631,21 @@ Sign-off holds the abstracts, the Liberty views and the constraints of both
 levels equal to the ones just built (``[[rebuilt]]``), against the copies in
 ``views/``. After the layout changes, run ``make handoff handoff-views`` and
 commit ``views/``.
+
+Open items
+----------
+
+The sign-off status of both levels stands at the head of the README, with its
+table of targets. These items are still open for integration:
+
+* ``signoff/pending`` lists what sign-off leaves open, with figure and cause.
+  It holds one item. Flat timing across both levels (``make flat-timing``,
+  checks run 4 on top run 55) misses setup by 12.0 ps at SS at one NoC input
+  register, because the flat session counts the port budget from a register
+  among the registers of all levels, where the top's own timing counts from
+  the top's registers. Every path across a partition's boundary agrees with
+  the levels' own figures.
+* The top's power, and with it every supply current above, is of top run 35
+  and has to be measured again on the current layout.
+* The memories' power and timing rest on the figures taken as given (SRAM
+  power and timing).

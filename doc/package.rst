@@ -8,12 +8,11 @@ stacks down to their M6 pins. The grid and the sign-off feed points are built
 from one plan, ``flow/scripts/top_plan.py``, as ``flow/top/power.rst``
 describes.
 
-The figures below are those of the routed top of top run 35, built over the
-partition of partition run 8. Its M9 straps are 6 um wide, while the DRC deck
-allows 2 um at most (rule M9.W.5 failed in top run 35), so M9 is being
-rebuilt from straps of at most 2 um, and the M9, V8 and feed point figures
-below will change. The table and its check follow whatever the grid holds,
-and must be run again after every change of the grid.
+The figures below are those of the routed top of top run 55, built over the
+partition of partition run 11, and of the table that ``make strap-plan``
+writes from it. ``make strap-plan-check`` passes on top run 55. The table and
+its check follow whatever the grid holds, so both must be run again after
+every change of the grid.
 
 The table
 ---------
@@ -43,21 +42,68 @@ feed point or partition supply pin. Lengths are in um.
    * - ``width_um``
      - Strap or pin width, or the pad size of a bump
    * - ``cuts``
-     - Cuts of a via array, or the V6 cuts on a pin
+     - Cuts of a via array, or all V6 cuts on a pin
    * - ``stacks``
      - Via stacks from a pin up to its M8 strap
    * - ``related``
-     - Straps under a bump, straps joined by a via array, the bump and strap of
-       a feed point, the M8 strap over a pin
+     - M9 straps of the bump's net that reach into its pad, straps joined by
+       a via array, the bump and strap of a feed point, the M8 strap over a pin
+
+For top run 55 the table holds these rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Layer
+     - VDD
+     - VSS
+     - Both
+   * - Bumps
+     - bump
+     - 33
+     - 32
+     - 65
+   * - Straps
+     - M9
+     - 39
+     - 40
+     - 79
+   * - Straps
+     - M8
+     - 52
+     - 52
+     - 104
+   * - Via arrays
+     - M8-M9
+     - 2,028
+     - 2,080
+     - 4,108
+   * - Via arrays
+     - M7-M8
+     - 1,144
+     - 1,144
+     - 2,288
+   * - Feed points
+     - M9
+     - 365
+     - 385
+     - 750
+   * - Partition supply pins
+     - M6
+     - 44
+     - 44
+     - 88
 
 Bump map
 --------
 
-The array is centred on the die (239.436 x 625.86 um) at a 50 um pitch in
-both directions: 5 columns and 13 rows, 65 bumps. The bump in column c and
-row r is centred at (19.718 + 50c, 12.93 + 50r) um and is VDD when c + r is
-even, so VDD and VSS alternate in both directions. That gives 33 VDD and
-32 VSS bumps. The bump at the south-west corner, (19.718, 12.93), is VDD.
+The die is 239.544 x 625.86 um, and the array is centred on it at a 50 um
+pitch in both directions, with 5 columns and 13 rows, 65 bumps in all. The
+bump in column c and row r is centred at (19.772 + 50c, 12.93 + 50r) um and
+is VDD when c + r is even, so VDD and VSS alternate in both directions. That
+gives 33 VDD and 32 VSS bumps. The bump at the south-west corner,
+(19.772, 12.93), is VDD.
 
 The plan reserves a 16 um square pad around each centre for the feed points.
 The bump's own pad and opening are for the package design to set within it.
@@ -77,12 +123,11 @@ Straps
      - Position
    * - M9
      - north-south
-     - 6.0 um
-     - 5
-     - 50 um
+     - 1.8 um
+     - 39 VDD, 40 VSS
+     - 6 um
      - whole die height
-     - one VDD and VSS pair under each bump column, VDD at x = 12.718 to
-       18.718 + 50k, VSS 2 um east of it
+     - VSS centred at x = 3.272 + 6k, VDD at x = 6.272 + 6k
    * - M8
      - east-west
      - 1.6 um
@@ -90,6 +135,12 @@ Straps
      - 12 um
      - whole die width
      - VDD centred at y = 2.64 + 12k, VSS at y = 8.64 + 12k
+
+The M9 straps alternate VDD and VSS across the whole die, 3 um between the
+centres of unlike neighbours and 1.2 um between their edges. They are kept
+to 1.8 um because the DRC deck allows M9 straps of 2 um at most (M9.W.5).
+The straps next to the west and east edges of the core are both VSS, so
+VSS has one strap more than VDD.
 
 The M7 straps (0.544 um, a pair every 10.8 um) and the M5 and M6 straps of
 the top's cell strips stay inside the die and are not part of the table.
@@ -114,73 +165,127 @@ Via arrays
      - every crossing of an M7 and an M8 strap of one net
    * - V8
      - M8 and M9
-     - 260
-     - 742 (14 x 53), 40 nm cuts at 74 nm spacing
-     - 6.0 x 1.6 um
+     - 2,028 VDD, 2,080 VSS
+     - 224 (14 x 16), 40 nm cuts at 74 nm spacing
+     - 1.8 x 1.6 um
      - every crossing of an M8 and an M9 strap of one net
+
+Every M9 strap meets all 52 M8 straps of its net, so the V8 count of a net
+is 52 times its M9 strap count.
 
 Feed points
 -----------
 
-Sign-off feeds each net only at its bumps, through 15 points a bump on the
-bump's own M9 strap: three across the strap (at 1/6, 1/2 and 5/6 of its
-width) and five along it (-6, -3, 0, 3 and 6 um from the bump centre). That
-gives 495 points on VDD and 480 on VSS. ``signoff/krg_top.sources.toml`` holds
-them and ``make top-sources`` writes it from the plan.
+Sign-off feeds each net only at its bumps. A bump's feed points lie on every
+M9 strap of its net that lies wholly inside its 16 um pad, five on each
+strap along its centre line at -6, -3, 0, 3 and 6 um from the bump centre.
+``signoff/krg_top.sources.toml`` holds them and ``make top-sources`` writes
+it from the plan.
 
-Partition supply pins
----------------------
-
-The partitions are placed unrotated at x = 21.12 um, with their origins at
-y = 8.64, 152.64, 296.64 and 440.64 um (``u_partition3`` to
-``u_partition0``). Each has 11 M6 pin straps a net, 0.288 um wide and
-198.8 um long, VDD at y = 6 + 12k and VSS at y = 12 + 12k um in its own
-frame. That is 88 pins in all. Every pin lies under an M8 strap of its net,
-and the M7 straps that cross it carry a V6 array (28 cuts) and a V7 array
-above it. A VDD pin has 19 such stacks and a VSS pin 18.
-
-Currents
---------
-
-The current is the sign-off power at the workload (TT) at the 0.7 V supply:
-the top's own cells (top run 35) and four partitions (partition run 8). The
-share of each bump and pin is the even one. The top's own sign-off run does
-not yet draw the partitions' current, so it gives no split between bumps.
+The bump pitch of 50 um is not a multiple of the 6 um strap pitch, so the
+bumps of each column sit 2 um further east over the strap pattern than those
+of the column before, and a pad covers two or three straps of its net. For
+example, the pad of ``bump.0.0`` at (19.772, 12.93) runs from x = 11.772 to
+27.772 um. It lies wholly over the VDD straps at 18.272 and 24.272 um and
+only partly over the one at 12.272 um, so the bump has 10 feed points.
+``bump.2.0`` at (119.772, 12.93) covers the VDD straps at 114.272, 120.272
+and 126.272 um and has 15.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Column
+     - VDD bumps
+     - Straps under a VDD pad
+     - VSS bumps
+     - Straps under a VSS pad
+   * - 0
+     - 7
+     - 2
+     - 6
+     - 2
+   * - 1
+     - 6
+     - 2
+     - 7
+     - 3
+   * - 2
+     - 7
+     - 3
+     - 6
+     - 2
+   * - 3
+     - 6
+     - 2
+     - 7
+     - 2
+   * - 4
+     - 7
+     - 2
+     - 6
+     - 3
+
+That gives 365 points on VDD (26 bumps with 10 and 7 with 15) and 385 on
+VSS (19 bumps with 10 and 13 with 15).
+
+Partition supply pins
+---------------------
+
+The partitions are placed unrotated at x = 23.424 um, with their origins at
+y = 8.64, 152.64, 296.64 and 440.64 um (``u_partition3`` to
+``u_partition0``). Each has 11 M6 pin straps a net, 0.288 um wide and
+198.83 um long, VDD at y = 6 + 12k and VSS at y = 12 + 12k um in its own
+frame. That is 88 pins in all. Every pin lies under an M8 strap of its net,
+and each M7 strap of that net that crosses it carries a V6 array (28 cuts,
+4 x 7) and a V7 array above it. A VDD pin has 19 such stacks (532 V6 cuts)
+and a VSS pin 18 (504 V6 cuts).
+
+Currents
+--------
+
+The current is the sign-off power at the workload (TT) over the 0.7 V supply.
+The partition's figure is 126.476 mW from partition run 11. The top's own
+figure is 34.1287 mW from top run 35, because ``runs/signoff.csv`` holds no
+later power figure of the top. The current of each bump and pin below is an
+even share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top run 35, partition run 11)
      - Workload
      - 1.25 x workload
    * - Power of the top's own cells (top run 35)
      - 34.1 mW
      - 42.7 mW
-   * - Power of four partitions (4 x 126.6 mW, partition run 8)
-     - 506.2 mW
-     - 632.8 mW
+   * - Power of four partitions (4 x 126.5 mW, partition run 11)
+     - 505.9 mW
+     - 632.4 mW
    * - Power in all
-     - 540.4 mW
-     - 675.4 mW
+     - 540.0 mW
+     - 675.0 mW
    * - Current in each rail (VDD, VSS)
-     - 772 mA
-     - 965 mA
+     - 771 mA
+     - 964 mA
    * - Current in a VDD bump (33 bumps)
      - 23.4 mA
      - 29.2 mA
    * - Current in a VSS bump (32 bumps)
      - 24.1 mA
-     - 30.2 mA
+     - 30.1 mA
    * - Current of one partition, each rail
-     - 180.8 mA
-     - 226.0 mA
+     - 180.7 mA
+     - 225.9 mA
    * - Current in a partition pin (11 a net)
      - 16.4 mA
      - 20.5 mA
 
 The requirement for the grid is a static drop of 3% a rail at 1.25 times the
-peak workload. ``runs/power_01_ir125.rst`` adds both levels' drops at that
-load.
+peak workload, of which the top's sign-off takes 1.8% at the workload. The
+static drop check of the top's sign-off fails on top run 55, with VDD at
+7.55% and VSS at 11.93% against 1.8%. ``signoff/pending`` records the cause.
+The drops of both levels added in ``runs/power_01_ir125.rst`` are those of
+top run 35 and partition run 8, and do not apply to the grid of top run 55.
 
 Checking the table
 ------------------
@@ -188,11 +293,13 @@ Checking the table
 ``make strap-plan-check`` reads the routed DEF again and exits 1 on any of
 these:
 
-* a row of the table that differs from the grid, or is missing from either,
+* a row of the table that differs from the grid, is listed twice, or is
+  missing from either,
 * a bump of the plan without an M9 strap of its net under it or without feed
   points, or a feed point outside the pads of its net or off its straps,
-* a strap whose width is not the plan's, or a strap missing from the plan's
-  pitch between the edges of the core, or no VDD strap at the plan's offset,
+* a strap whose width is not the plan's, a strap missing from the plan's
+  pitch between the edges of the core, or no strap of the layer's first net
+  at the plan's offset (VDD on M8, VSS on M9),
 * a crossing of an M8 and an M9 strap of one net without a via array,
 * a partition supply pin without an M8 strap of its net over it or without
   a via stack up to it.
