@@ -53,3 +53,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 52,top,final,-68.1,-2162,-77.0,12,0,,,west strip 22.2 um; seed stage beside the lower part of P0; core_clk trunk; routes clean; sign-off timed the trunk unannotated
 53,top,final,-81.1,-7578,-74.1,,0,,,trunk repeaters every 60 um; taken back
 54,top,final,1.6,0.0,7.8,,0,,,trunk nets named apart from their buffers; sign-off slack and clocks pass
+55,top,final,0.7,0.0,8.5,0,0,6225,23439,M9 straps start at the core edge; whole sign-off: 29 checks pass, IR fails with the partitions' current (7.55%/11.93%)
