@@ -19,10 +19,11 @@ Verdicts
      - Release bars (``signoff run --release``)
    * - ``krg_partition``
      - SIGNOFF PASS, partition run 11 (``runs/partition_10_signoff.rst``)
-     - see ``runs/release_01.rst``
+     - SIGNOFF PASS, 30 checks, its four planted faults caught
+       (``runs/release_01.rst``)
    * - ``krg_top``
-     - SIGNOFF FAIL, top run 55 (``runs/top_12_signoff.rst``): static IR
-       drop only among the checks that ran
+     - SIGNOFF FAIL, top run 55 (``runs/top_12_signoff.rst``): 29 checks
+       pass, static IR drop fails
      - not run: the top's open IR item fails the release bars by definition
 
 What is signed off
@@ -35,8 +36,9 @@ electrical rules, placement, routing, the power grid and its static drop
 (0.51%), DRC on the sampled windows, LVS, and its outline (26,934 um2).
 
 At the top, every check of the whole run passed except static IR drop:
-timing (setup +1.6 ps, hold +7.8 ps), clocks, LVS, equivalence, the bench
-and the partitions judged as hardened blocks by their own run.
+timing (setup +0.7 ps, hold +8.5 ps), clocks, DRC on the sampled windows,
+LVS, equivalence, the bench, the outline (149,921 um2) and the partitions
+judged as hardened blocks by their own run.
 
 What is open, and why
 ---------------------
@@ -61,4 +63,9 @@ Hand-off views
 the partition merged into the top, final and physical netlists, abstracts
 and Liberty at SS, TT and FF, parasitics per corner, constraints by mode
 checked against the sign-off constraints, and the strap and via plan. The
-SRAMs and register files have no layout in this kit.
+SRAMs and register files have no layout in this kit. The comparison of the
+top's written functional-mode constraints with sign-off's fails: every port
+delay has the same value, but 3,632 of them count from another register among
+those of near-equal clock arrival, since the writer loads all three corners
+and sign-off one at a time. ``make handoff`` therefore stops there, and the
+views are not yet committed for sign-off's ``[[rebuilt]]`` check.
