@@ -12,7 +12,8 @@ level, built for ASAP7 at 1.5 GHz.
 ![Top level after routing (top run 55): four partitions in a column, the west strip with the clock entry, the SRAMs in the north strip, M9 straps across the die](runs/top_final.png)
 
 The partition is **signed off**: its whole run of the sign-off command gave
-SIGNOFF PASS (partition run 11, commit `da83f39`). The top is **not signed
+SIGNOFF PASS (partition run 11, commit `da83f39`), and so did its run with
+the release bars (`runs/release_01.rst`). The top is **not signed
 off**: its whole run (top run 55) passes 29 checks, timing, clocks, DRC, LVS
 and the partitions' own run among them, and fails only static IR drop, which
 reads 7.5% (VDD) and 11.9% (VSS) against 1.8% once the four partitions'
@@ -90,6 +91,12 @@ DEF, holds the placed layouts to their floorplan, scan and SLVT targets, proves
 each level's final netlist equal to its RTL, and judges the routed layouts with
 `signoff run --only routing,slack`, where the open items of `signoff/pending`
 stay open rather than failing.
+
+Hand-off views for chip integration come from `make handoff` (listed in
+*Duvetyn-KRG integration notes*, Hand-off views; release notes in
+`doc/release.rst`). Its comparison of the top's written functional-mode
+constraints with sign-off's fails on the reference registers of the port
+budgets, as the release notes say.
 
 Other targets: `make model` (protocol models, outside CI), `make unit`,
 `make layout`, `make scan-sim` and `make flat-timing` (own checks on the final
