@@ -130,3 +130,11 @@ build = "sed -i '/^M9\\.VDD\\.3,/d' build/top/strap_plan.csv"
 command = "make strap-plan-check"
 says = "strap plan check: FAIL"
 needs = ["build/krg_top/6_final.def", "build/top/strap_plan.csv"]
+
+# One AND gate of the final netlist made an OR: equivalence must fail
+[[fault]]
+name = "equiv_gate_swapped"
+build = "sed -i '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' build/krg_top/orfs/results/asap7/krg_top/base/6_final.v"
+command = "make top-equiv"
+says = "FAIL"
+needs = ["build/krg_top/orfs/results/asap7/krg_top/base/6_final.v", "build/krg_top/orfs/results/asap7/krg_top/base/6_final.odb", "build/krg_top/synth/krg_top.v"]
