@@ -622,7 +622,7 @@ logic. The macro views are typical-only, so they take a 10% derate.
 
 Port budgets count from the mean clock arrival at the registers, so the clock
 insertion delay cancels, provided the port registers on every edge sit within
-30 ps of that mean. The top's tree is built so, and balanced to the
+5% of the period of that mean (33.3 ps for ``core_clk``). The top's tree is built so, and balanced to the
 partitions' internal insertion delay. The clock entering on the west side
 therefore does not penalise the east outputs.
 

@@ -54,8 +54,8 @@ strap-plan-check:
 # the workload run's tables are scaled. Name the runs that wrote the tables.
 IR_TOP ?= $(abspath build/signoff/krg_top/ir)
 IR_PARTITION ?= $(abspath build/signoff/krg_partition/ir)
-IR_TOP_RUN ?= top run 35
-IR_PARTITION_RUN ?= partition run 8
+IR_TOP_RUN ?= top run 55
+IR_PARTITION_RUN ?= partition run 11
 IR_SCALE ?= 1.25
 IR_LIMIT_PCT ?= 3.0
 IR_WORK ?= $(POWER_WORK)/ir125
