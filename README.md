@@ -36,20 +36,20 @@ Partition figures come from its whole sign-off run (partition run 11,
 |---|---|---|---|
 | Setup at SS, 5% OCV, 20 ps uncertainty (666.67 ps) | slack >= 0 | +25.2 ps | +0.7 ps |
 | Hold, every corner and mode (8 ps uncertainty) | slack >= 0 | +6.9 ps | +8.5 ps |
-| Port registers near the mean clock arrival (5% of the period) | <= 33.3 ps | 23.0 ps | met at SS, TT and FF |
-| Clock-pin slew, every corner | <= 60 ps | 43.8 ps at TT | met |
+| Port registers near the mean clock arrival (5% of the period) | <= 33.3 ps | 23.0 ps | 22.8 ps (worst corner) |
+| Clock-pin slew, every corner | <= 60 ps | 43.8 ps at TT | 38.2 ps at TT |
 | Static IR drop at the workload, partitions' current included at the top | partition 0.6%, top 1.8% | 0.51% | **7.5% VDD, 11.9% VSS (open)** |
 | Router violations | 0 | 0 | 0 |
 | DRC (sampled windows) | 0 | 0 | 0 (303 of 1,512 windows) |
 | LVS | clean | pass | pass |
 | Outline | partition <= 27,000 um2, top <= 150,000 um2 | 26,934 um2 | 149,921 um2 |
 | Cells after synthesis | planned 140,000 and 60,000 (1.5x allowed) | 79,195 | 23,439 |
-| SLVT share (placed) | <= 28% of cells | 4.4% | see `make checks` |
+| SLVT share (placed, `scripts/slvt_share.py`) | <= 28% of cells | 6.3% | 1.7% |
 | Candidates per 1,000 cycles (workload) | >= 28,000 | 7,000 (four cores) | 28,000 |
 | Job to first beat | <= 44 cycles | | 42 |
 | Power at the workload (TT) | estimate 250 mW for the block | 126.5 mW | 540.0 mW for the block |
 | Coverage (lines, branches) | >= 90% | 99.7%, 98.6% | 99.6%, 99.0% |
-| Mutants caught (all, control) | >= 85%, 70% | 93%, 90% | pass (4 survivors, `tb/README.rst`) |
+| Mutants caught (all, control) | >= 85%, 70% | 93%, 90% | 90%, 95% (survivors in `tb/README.rst`) |
 | Own checks on the final netlists | pass | equivalence, scan shift (8 chains) pass | equivalence and scan shift (36 chains) pass; flat timing fails at one NoC input (-12.0 ps, `signoff/pending`) |
 
 Every figure names the run that made it; the table of runs is
