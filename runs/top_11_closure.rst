@@ -82,3 +82,10 @@ Run 55 is run 54 with the M9 straps starting at the core's edge with
 whichever net fits first (the strap plan's check found a VSS strap missing
 at the west edge); the layout tool's figures are the same, and it is the
 run judged by the whole sign-off (``runs/top_12_signoff.rst``).
+
+The clock arrivals of run 55 at SS, each register's distance from the mean,
+are drawn in ``top_13_clock_arrival.png`` by ``scripts/clock_map.py`` from
+the table of ``make top-clock-report`` (the layout tool's figures, which
+sign-off's agree with once every net is annotated). The farthest register is
+24.0 ps from the mean; the port registers' worst is 23.1 ps at FF, within
+33.3 ps at SS, TT and FF, and clock-pin slew is 56.4 ps at SS at most.

@@ -13,7 +13,9 @@ STRIPS = ("west", "north", "east", "south", "channel")
 def read_plan(path):
     plan = {}
     for line in Path(path).read_text().splitlines():
-        if match := re.match(r"set ::top_plan\((\S+)\) \{?([^}]*)\}?$", line.strip()):
+        match = re.match(r"set ::top_plan\((\S+)\) \{?([^}]*)\}?$", line.strip())
+        # Numbers only: the plan also holds words, such as the net a grid starts with
+        if match and re.fullmatch(r"[-0-9.eE ]+", match[2]):
             plan[match[1]] = [float(word) for word in match[2].split()]
     return plan
 
