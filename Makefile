@@ -78,8 +78,10 @@ checks: layout
 
 ci: lint test-model bench coverage mutants layout early checks equiv routed
 
-# Every level from a clean checkout to GDS, every check, then the own scripts
+# Every level from a clean checkout to GDS, the hand-off views that sign-off
+# holds equal to the committed ones, every check, then the own scripts
 signoff: layout
+	$(MAKE) handoff-build
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \

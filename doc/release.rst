@@ -63,9 +63,9 @@ Hand-off views
 the partition merged into the top, final and physical netlists, abstracts
 and Liberty at SS, TT and FF, parasitics per corner, constraints by mode
 checked against the sign-off constraints, and the strap and via plan. The
-SRAMs and register files have no layout in this kit. The comparison of the
-top's written functional-mode constraints with sign-off's fails: every port
-delay has the same value, but 3,632 of them count from another register among
-those of near-equal clock arrival, since the writer loads all three corners
-and sign-off one at a time. ``make handoff`` therefore stops there, and the
-views are not yet committed for sign-off's ``[[rebuilt]]`` check.
+SRAMs and register files have no layout in this kit. The constraints are
+written by OpenSTA on the final netlist and parasitics and compared with the
+constraints that sign-off reads, and all four modes agree. The abstracts,
+timing views and constraints are committed under ``views/``, where
+sign-off's ``[[rebuilt]]`` check holds them equal to the views just built
+(both levels pass, ``--only rebuilt``).

@@ -171,9 +171,12 @@ $(HANDOFF)/sdc/$(1)_%.sdc handoff-sdc-check-$(1)_%: export HANDOFF_SPEF_$(2) = $
 endef
 
 # Constraints by mode, with every number written out and nothing sourced.
-# OpenSTA writes them from the routed DEF, then reads them back on the final
-# netlist beside the constraints that sign-off reads, and the two must
-# agree. $(1) level, $(2) mode
+# OpenSTA writes them on the final netlist and parasitics, then reads them
+# back beside the constraints that sign-off reads, and the two must agree.
+# Written from the routed DEF instead, the port budgets counted from other
+# registers among those of near-equal clock arrival than the comparison's
+# session picked (3,632 differences on the top's func mode, top run 55), so
+# both sessions now read the same netlist. $(1) level, $(2) mode
 export HANDOFF_CORNERS
 HANDOFF_COMPARE = python3 scripts/compare_sdc.py --sta '$(STA)' --netlist $(HANDOFF)/netlist/$(1).v --top $(1) \
   --work $(HANDOFF_WORK)/compare constraints/$(1)_$(2).sdc
@@ -183,9 +186,9 @@ $(HANDOFF)/sdc/$(1)_$(2).sdc: $(HANDOFF_BUILD)/$(1)/6_final.def $(HANDOFF)/netli
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(1)_$(corner).spef) $$(wildcard constraints/*.sdc) \
     scripts/handoff_sdc.tcl scripts/compare_sdc.py
 	mkdir -p $$(dir $$@) $(HANDOFF_WORK)
-	HANDOFF_LEFS='$$($(1)_HANDOFF_LEFS)' HANDOFF_DEF=$$< HANDOFF_SDC=constraints/$(1)_$(2).sdc \
+	HANDOFF_NETLIST=$(HANDOFF)/netlist/$(1).v HANDOFF_TOP=$(1) HANDOFF_SDC=constraints/$(1)_$(2).sdc \
 	HANDOFF_SDC_OUT=$(HANDOFF_WORK)/$(1)_$(2).sdc \
-	  $$(OPENROAD) -no_init -no_splash -threads $$(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
+	  $$(STA) -no_init -no_splash -threads $$(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
 	  > $(HANDOFF_WORK)/$(1)_$(2).sdc.log 2>&1 || { tail -5 $(HANDOFF_WORK)/$(1)_$(2).sdc.log; exit 1; }
 	$$(call HANDOFF_STAMP,#,$(1),$(2) mode constraints) $(HANDOFF_WORK)/$(1)_$(2).sdc > $$@.part
 	$$(call HANDOFF_COMPARE,$(1),$(2)) $$@.part

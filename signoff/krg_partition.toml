@@ -84,3 +84,16 @@ build = "sed -i '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' build/krg_partit
 command = "make partition-equiv"
 says = "FAIL"
 needs = ["build/krg_partition/orfs/results/asap7/krg_partition/base/6_final.v", "build/krg_partition/synth/krg_partition.v"]
+
+# Views that the chip reads, committed under views/ by make handoff-views
+[[rebuilt]]
+committed = "views/lef/krg_partition.lef"
+built = "build/handoff/lef/krg_partition.lef"
+
+[[rebuilt]]
+committed = "views/lib/krg_partition_*.lib"
+built = "build/handoff/lib/krg_partition_*.lib"
+
+[[rebuilt]]
+committed = "views/sdc/krg_partition_*.sdc"
+built = "build/handoff/sdc/krg_partition_*.sdc"

@@ -94,9 +94,9 @@ stay open rather than failing.
 
 Hand-off views for chip integration come from `make handoff` (listed in
 *Duvetyn-KRG integration notes*, Hand-off views; release notes in
-`doc/release.rst`). Its comparison of the top's written functional-mode
-constraints with sign-off's fails on the reference registers of the port
-budgets, as the release notes say.
+`doc/release.rst`). The views that the chip reads are committed under
+`views/` by `make handoff-views`, and sign-off holds them equal to the ones
+just built.
 
 Other targets: `make model` (protocol models, outside CI), `make unit`,
 `make layout`, `make scan-sim` and `make flat-timing` (own checks on the final
