@@ -138,3 +138,25 @@ build = "sed -i '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' build/krg_top/or
 command = "make top-equiv"
 says = "FAIL"
 needs = ["build/krg_top/orfs/results/asap7/krg_top/base/6_final.v", "build/krg_top/orfs/results/asap7/krg_top/base/6_final.odb", "build/krg_top/synth/krg_top.v"]
+
+# Views that the chip reads, committed under views/ by make handoff-views
+[[rebuilt]]
+committed = "views/lef/krg_top.lef"
+built = "build/handoff/lef/krg_top.lef"
+
+[[rebuilt]]
+committed = "views/lib/krg_top_*.lib"
+built = "build/handoff/lib/krg_top_*.lib"
+
+[[rebuilt]]
+committed = "views/sdc/krg_top_*.sdc"
+built = "build/handoff/sdc/krg_top_*.sdc"
+
+# The written func constraints must match the ones sign-off reads: one
+# input delay moved by 1 ps must fail the comparison
+[[fault]]
+name = "handoff_sdc_input_delay"
+build = "sed -i '/-max .*\\[get_ports {noc_data\\[0\\]}\\]$/s/^set_input_delay 330.0000 /set_input_delay 331.0000 /' build/handoff/sdc/krg_top_func.sdc"
+command = "make handoff-sdc-check-krg_top_func"
+says = "compare_sdc: FAIL"
+needs = ["build/handoff/sdc/krg_top_func.sdc", "build/handoff/netlist/krg_top.v", "build/handoff/spef/krg_top_SS.spef", "build/handoff/spef/krg_top_TT.spef", "build/handoff/spef/krg_top_FF.spef", "build/krg_partition/abstract/krg_partition_slow.lib", "build/krg_partition/abstract/krg_partition_typ.lib", "build/krg_partition/abstract/krg_partition_fast.lib"]
