@@ -145,7 +145,14 @@ $(partition_BUILD)/6_final.def: $(partition_BUILD)/5_route.def
 PARTITION_ABSTRACT := $(partition_BUILD)/abstract
 PARTITION_ABSTRACT_RESULTS := $(PARTITION_ABSTRACT)/orfs/results/asap7/krg_partition/base
 
-$(PARTITION_ABSTRACT)/krg_partition.lef: $(partition_BUILD)/6_final.def
+# The abstract's M6 supply pins are cut into pieces, each centred on one of
+# the top's M7 via stacks (split_supply_pins.py says why). The top's plan
+# centres its M7 straps on these pieces: VDD stacks at 1.956 um + k * 10.8 um
+# from the partition's west edge, VSS stacks half a pitch on.
+PARTITION_PIN_PITCH := 10.8
+PARTITION_PIN_CENTRES := VDD=1.956 VSS=7.356
+
+$(PARTITION_ABSTRACT)/krg_partition.lef: $(partition_BUILD)/6_final.def flow/scripts/split_supply_pins.py
 	mkdir -p $(PARTITION_ABSTRACT_RESULTS)
 	cp $(partition_RESULTS)/6_final.odb $(partition_RESULTS)/6_final.spef $(PARTITION_ABSTRACT_RESULTS)/
 	grep -v '^set_driving_cell' $(partition_RESULTS)/6_final.sdc > $(PARTITION_ABSTRACT_RESULTS)/6_final.sdc
@@ -153,7 +160,8 @@ $(PARTITION_ABSTRACT)/krg_partition.lef: $(partition_BUILD)/6_final.def
 	  $(partition_ORFS) WORK_HOME=$(PARTITION_ABSTRACT)/orfs CORNERS=$$corner do-generate_abstract || exit 1; \
 	  cp $(PARTITION_ABSTRACT_RESULTS)/krg_partition_$$corner.lib $(PARTITION_ABSTRACT)/; \
 	done
-	cp $(PARTITION_ABSTRACT_RESULTS)/krg_partition.lef $@
+	python3 flow/scripts/split_supply_pins.py --lef $(PARTITION_ABSTRACT_RESULTS)/krg_partition.lef \
+	  --out $@ --layer M6 --pitch $(PARTITION_PIN_PITCH) $(addprefix --centre ,$(PARTITION_PIN_CENTRES))
 
 # Timing of a saved stage at one corner: make partition-timing STAGE=4_cts CORNER=fast
 STAGE ?= 3_place

@@ -84,6 +84,8 @@ def check_straps(rows, plan, strap_layers):
             problems.append(f"no {layer} strap in the grid")
             continue
         widths = spec["width"] if isinstance(spec["width"], list) else [spec["width"]]
+        if "fill_width" in spec:
+            widths = widths + [spec["fill_width"]]
         for row in straps:
             if all(abs(float(row["width_um"]) - width) > TOLERANCE for width in widths):
                 problems.append(f"{row['item']} is {row['width_um']} um wide, the plan gives {widths}")

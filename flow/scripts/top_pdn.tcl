@@ -18,17 +18,25 @@ add_pdn_stripe -grid top -layer M6 -width $::top_plan(grid.m6.width) -spacing 0.
   -pitch $::top_plan(grid.m6.pitch) -offset 0.513
 
 # M7 straps run north to south over the partitions too, where they carry
-# the via stacks from the partitions' M6 pins to the M8 straps above
+# the via stacks from the partitions' M6 pins to the M8 straps above. Each
+# is centred on one piece of the partitions' pins (the plan's offset).
 set m7_pitch $::top_plan(grid.m7.pitch)
 set m7_width $::top_plan(grid.m7.width)
 add_pdn_stripe -grid top -layer M7 -width $m7_width \
-  -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset [expr {$m7_pitch / 4}] \
+  -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset $::top_plan(grid.m7.offset) \
   -starts_with POWER
 
 # M8 pairs sit over the partitions' M6 pairs; the plan derives the offset
 add_pdn_stripe -grid top -layer M8 -width $::top_plan(grid.m8.width) \
   -spacing $::top_plan(grid.m8.spacing) -pitch $::top_plan(grid.m8.pitch) \
   -offset $::top_plan(grid.m8.offset) -starts_with POWER -extend_to_boundary
+
+# M8 fill straps midway between the pairs carry the north strip's current
+# across to the bumps (the plan gives the reason for their width)
+add_pdn_stripe -grid top -layer M8 -nets VSS -width $::top_plan(grid.m8.fill_width) \
+  -pitch $::top_plan(grid.m8.pitch) -offset $::top_plan(grid.m8.fill_offset_vss) -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -nets VDD -width $::top_plan(grid.m8.fill_width) \
+  -pitch $::top_plan(grid.m8.pitch) -offset $::top_plan(grid.m8.fill_offset_vdd) -extend_to_boundary
 
 # M9 straps alternate VDD and VSS across the die; each pad covers two or
 # more of its own net's

@@ -43,6 +43,11 @@ PAD = 16.0
 M9_WIDTH = 1.8
 M9_GAP = 1.2
 M8_WIDTH = 1.6
+# M8 fill straps midway between the pairs, VSS after VDD and VDD after VSS.
+# With them the north strip's drop fell from 1.79% to 1.49% (VSS) in a trial
+# on top run 55's database. pdngen dropped fill straps of 1.2 and 1.6 um
+# there, which leave 1.6 and 1.4 um to the pairs, and kept those of 1.0 um.
+M8_FILL_WIDTH = 1.0
 M7_WIDTH = 0.544
 M7_PITCH = 10.8
 M6_WIDTH = 0.288
@@ -66,9 +71,11 @@ def read_macro(lef_path, name):
     body = text[start:text.index(f"END {name}", start)]
     width, height = map(float, re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body).groups())
     straps = {}
+    pieces = {}
     for net in ("VDD", "VSS"):
         match = re.search(rf"PIN {net}\b(.*?)END {net}", body, re.S)
         centers = []
+        xs = []
         layer = None
         for line in (match.group(1).splitlines() if match else []):
             words = line.split()
@@ -78,8 +85,22 @@ def read_macro(lef_path, name):
                 x0, y0, x1, y1 = map(float, words[1:5])
                 if x1 - x0 > y1 - y0:
                     centers.append(round((y0 + y1) / 2, 4))
+                    xs.append(round((x0 + x1) / 2, 4))
         straps[net] = sorted(set(centers))
+        pieces[net] = sorted(set(xs))
+    if name == "krg_partition":
+        return width, height, straps, pieces
     return width, height, straps
+
+
+def piece_phase(pieces, net):
+    """x of the partition's first M6 pin piece of a net, where the top puts a
+    via stack; the pieces' centres must lie one M7 pitch apart."""
+    centres = pieces[net]
+    steps = {round(b - a, 3) for a, b in zip(centres, centres[1:])}
+    if len(centres) < 2 or steps != {M7_PITCH}:
+        sys.exit(f"krg_partition {net} M6 pin pieces are not {M7_PITCH} um apart: {sorted(steps)}")
+    return centres[0]
 
 
 def strap_pitch(centers, net):
@@ -90,7 +111,7 @@ def strap_pitch(centers, net):
 
 
 def plan(partition_lef, platform):
-    width, height, straps = read_macro(partition_lef, "krg_partition")
+    width, height, straps, pieces = read_macro(partition_lef, "krg_partition")
     vdd_pitch = strap_pitch(straps["VDD"], "VDD")
     vss_pitch = strap_pitch(straps["VSS"], "VSS")
     if vdd_pitch != vss_pitch:
@@ -139,6 +160,17 @@ def plan(partition_lef, platform):
     m8_spacing = round((vss_first - vdd_first) % m8_pitch - M8_WIDTH, 4)
     m8_offset = round((vdd_first - core_y0) % m8_pitch, 4)
 
+    # M7 straps are centred on the partition's pin pieces, so each piece's
+    # centre, where the drop analysis draws the partition's current, is a via
+    # stack. VDD leads, and VSS lies half a pitch on.
+    vdd_piece = piece_phase(pieces, "VDD")
+    vss_piece = piece_phase(pieces, "VSS")
+    if round((vss_piece - vdd_piece) % M7_PITCH, 3) != round(M7_PITCH / 2, 3):
+        sys.exit(f"krg_partition VSS pin pieces are not half an M7 pitch from VDD's: {vdd_piece} {vss_piece}")
+    m7_offset = round((partition_x + vdd_piece - core_x0) % M7_PITCH, 4)
+    if m7_offset < M7_WIDTH / 2:
+        m7_offset = round(m7_offset + M7_PITCH, 4)
+
     # Bumps centred on the die, VDD and VSS alternating in both directions
     columns = int((die_x1 - PAD) // BUMP_PITCH) + 1
     rows = int((die_y1 - PAD) // BUMP_PITCH) + 1
@@ -178,8 +210,11 @@ def plan(partition_lef, platform):
         "grid": {
             "m5": {"width": M5_WIDTH, "pitch": M5_PITCH},
             "m6": {"width": M6_WIDTH, "pitch": M6_PITCH},
-            "m7": {"width": M7_WIDTH, "pitch": M7_PITCH},
-            "m8": {"width": M8_WIDTH, "pitch": m8_pitch, "spacing": m8_spacing, "offset": m8_offset},
+            "m7": {"width": M7_WIDTH, "pitch": M7_PITCH, "offset": m7_offset},
+            "m8": {"width": M8_WIDTH, "pitch": m8_pitch, "spacing": m8_spacing, "offset": m8_offset,
+                   "fill_width": M8_FILL_WIDTH,
+                   "fill_offset_vss": round((m8_offset + (m8_spacing + M8_WIDTH) / 2) % m8_pitch, 4),
+                   "fill_offset_vdd": round((m8_offset + (m8_spacing + M8_WIDTH + m8_pitch) / 2) % m8_pitch, 4)},
             "m9": {"width": M9_WIDTH, "pitch": m9_pitch, "spacing": M9_GAP, "offset": m9_offset,
                    "starts_with": "POWER" if m9_first == "VDD" else "GROUND"},
         },
