@@ -69,6 +69,7 @@ foreach leaf [dict keys $weak_leaves] {
   }
 }
 
+set ::env(SETUP_SLACK_MARGIN) $::env(ROUTED_SETUP_SLACK_MARGIN)
 repair_timing_helper -setup
 set ::env(HOLD_SLACK_MARGIN) $::env(ROUTED_HOLD_SLACK_MARGIN)
 repair_timing_helper -hold

@@ -42,6 +42,13 @@ export HOLD_SLACK_MARGIN = -40
 export ROUTED_HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
+# The routed repair works to 10 ps of setup, and its hold buffers keep that
+# much. At 0, hold buffers took the NoC inputs to -0.9 ps at SS in sign-off
+# (top run 56); at 3, the squeeze count path to the sequencer was left at
+# -0.7 ps (top run 57). Sign-off reads some ps less than the layout tool,
+# whose reference registers for the port budgets differ.
+export ROUTED_SETUP_SLACK_MARGIN = 10
+
 # Routing
 #
 # A few gcells at the partitions' west edges stay over capacity after global
