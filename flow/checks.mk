@@ -89,6 +89,14 @@ $(TOP_FLAT)/krg_top.spef: $(wildcard $(TOP_FINAL).odb) | top-routed
 	STAGE_ODB=$(TOP_FINAL).odb RCX_RULES=$(ORFS_PLATFORM)/rcx_patterns.rules SPEF_OUT=$@ \
 	  timeout 3600 $(LAYOUT_SCRIPT) -threads $(CHECK_THREADS) scripts/extract_spef.tcl > $(TOP_FLAT)/extract.log 2>&1
 
+# The top's sessions read the constraints as the chip does: written on the
+# final netlist with each port budget's reference register named
+# (flow/handoff.mk). The project's constraints choose that register by
+# arrival among all registers in the session, which in a flat session are
+# the partitions' too, and so moved the NoC budgets by 12 ps (checks run 4).
+HANDOFF ?= build/handoff
+FLAT_TOP_SDC = $(HANDOFF)/sdc
+
 # $(1) mode, $(2) corner
 define flat_sessions
 $(PARTITION_FLAT)/$(1)_$(2).tsv: $(PARTITION_FINAL).v $(PARTITION_FINAL).spef FORCE
@@ -100,12 +108,13 @@ $(PARTITION_FLAT)/$(1)_$(2).tsv: $(PARTITION_FINAL).v $(PARTITION_FINAL).spef FO
 	  { tail -5 $$(basename $$@).log; echo "flat timing: FAIL: krg_partition $(1) $(2)"; exit 1; }
 	mv $$@.part $$@
 
-$(TOP_FLAT)/$(1)_$(2).tsv: top-routed $$(TOP_SPEF) $(PARTITION_FINAL).v $(PARTITION_FINAL).spef scripts/flat_timing.tcl
+$(TOP_FLAT)/$(1)_$(2).tsv: top-routed $$(TOP_SPEF) $(PARTITION_FINAL).v $(PARTITION_FINAL).spef scripts/flat_timing.tcl \
+    $(FLAT_TOP_SDC)/krg_top_$(1).sdc
 	mkdir -p $$(dir $$@)
 	FLAT_LIBS='$$(FLAT_$(2)_LIBS) $$(FLAT_MACRO_LIBS)' \
 	FLAT_NETLISTS='$(PARTITION_FINAL).v $(TOP_FINAL).v' FLAT_TOP=krg_top FLAT_SPEF=$$(TOP_SPEF) \
 	FLAT_INSTANCES='$(PARTITION_INSTANCES)' FLAT_BLOCK_SPEF=$(PARTITION_FINAL).spef \
-	FLAT_SDC=constraints/krg_top_$(1).sdc FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$$@.part \
+	FLAT_SDC=$(FLAT_TOP_SDC)/krg_top_$(1).sdc FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$$@.part \
 	  timeout 3600 $$(LAYOUT_SCRIPT) -threads $$(CHECK_THREADS) scripts/flat_timing.tcl > $$(basename $$@).log 2>&1 || \
 	  { tail -5 $$(basename $$@).log; echo "flat timing: FAIL: krg_top $(1) $(2)"; exit 1; }
 	mv $$@.part $$@
