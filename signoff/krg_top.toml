@@ -139,6 +139,15 @@ command = "make top-equiv"
 says = "FAIL"
 needs = ["build/krg_top/orfs/results/asap7/krg_top/base/6_final.v", "build/krg_top/orfs/results/asap7/krg_top/base/6_final.odb", "build/krg_top/synth/krg_top.v"]
 
+# One scan flop's scan input tied low in the top's final netlist: the shift
+# simulation must lose that chain
+[[fault]]
+name = "scan_chain_cut"
+build = "sed -i '0,/\\.SI([a-z_]*[0-9]*_*)/s//.SI(1'\"'\"'b0)/' build/krg_top/orfs/results/asap7/krg_top/base/6_final.v"
+command = "make top-scan-sim"
+says = "scan shift: FAIL"
+needs = ["build/krg_top/orfs/results/asap7/krg_top/base/6_final.v", "build/krg_top/orfs/results/asap7/krg_top/base/6_final.odb", "build/krg_partition/orfs/results/asap7/krg_partition/base/6_final.v"]
+
 # Views that the chip reads, committed under views/ by make handoff-views
 [[rebuilt]]
 committed = "views/lef/krg_top.lef"
