@@ -19,16 +19,16 @@ krg_partition,wire_length_um,748359
 krg_top,bench_candidates_per_kilocycle,28000
 krg_top,bench_coefficients_per_kilocycle,13980
 krg_top,bench_job_latency_cycles,42
-krg_top,cell_area_um2,6225.24
+krg_top,cell_area_um2,6274.24
 krg_top,core_area_um2,148056
 krg_top,die_area_um2,149921
 krg_top,excepted_endpoints,80
 krg_top,exceptions,8
-krg_top,hold_slack_ns,0.0085
+krg_top,hold_slack_ns,0.007722
 krg_top,max_delays_ns,0.3
 krg_top,period_ns,0.66667
-krg_top,power_mw,540.028
-krg_top,setup_slack_ns,0.000708
+krg_top,power_mw,540.13
+krg_top,setup_slack_ns,0.002156
 krg_top,synth_cells,23439
 krg_top,timed_endpoints,53344
-krg_top,wire_length_um,575108
+krg_top,wire_length_um,577523
