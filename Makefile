@@ -79,12 +79,14 @@ checks: layout
 ci: lint test-model bench coverage mutants layout early checks equiv routed
 
 # Every level from a clean checkout to GDS, the hand-off views that sign-off
-# holds equal to the committed ones, every check, then the own scripts
+# holds equal to the committed ones, every check, then the own scripts.
+# A release run: make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_FLAGS ?=
 signoff: layout
 	$(MAKE) handoff-build
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) equiv scan-sim flat-timing checks || status=1; \
 	exit $$status
