@@ -8,9 +8,9 @@ stacks down to their M6 pins. The grid and the sign-off feed points are built
 from one plan, ``flow/scripts/top_plan.py``, as ``flow/top/power.rst``
 describes.
 
-The figures below are those of the routed top of top run 55, built over the
-partition of partition run 11, and of the table that ``make strap-plan``
-writes from it. ``make strap-plan-check`` passes on top run 55. The table and
+The figures below are those of the routed top of top run 58, built over the
+partition of partition run 12, and of the table that ``make strap-plan``
+writes from it. ``make strap-plan-check`` passes on top run 58. The table and
 its check follow whatever the grid holds, so both must be run again after
 every change of the grid.
 
@@ -49,7 +49,7 @@ feed point or partition supply pin. Lengths are in um.
      - M9 straps of the bump's net that reach into its pad, straps joined by
        a via array, the bump and strap of a feed point, the M8 strap over a pin
 
-For top run 55 the table holds these rows:
+For top run 58 the table holds these rows:
 
 .. list-table::
    :header-rows: 1
@@ -71,19 +71,19 @@ For top run 55 the table holds these rows:
      - 79
    * - Straps
      - M8
-     - 52
-     - 52
      - 104
+     - 104
+     - 208
    * - Via arrays
      - M8-M9
-     - 2,028
-     - 2,080
-     - 4,108
+     - 4,056
+     - 4,160
+     - 8,216
    * - Via arrays
      - M7-M8
-     - 1,144
-     - 1,144
      - 2,288
+     - 2,288
+     - 4,576
    * - Feed points
      - M9
      - 365
@@ -91,9 +91,9 @@ For top run 55 the table holds these rows:
      - 750
    * - Partition supply pins
      - M6
-     - 44
-     - 44
-     - 88
+     - 836
+     - 792
+     - 1,628
 
 Bump map
 --------
@@ -135,6 +135,13 @@ Straps
      - 12 um
      - whole die width
      - VDD centred at y = 2.64 + 12k, VSS at y = 8.64 + 12k
+   * - M8 fill
+     - east-west
+     - 1.0 um
+     - 52
+     - 12 um
+     - whole die width
+     - VSS centred at y = 5.64 + 12k, VDD at y = 11.64 + 12k
 
 The M9 straps alternate VDD and VSS across the whole die, 3 um between the
 centres of unlike neighbours and 1.2 um between their edges. They are kept
@@ -142,8 +149,11 @@ to 1.8 um because the DRC deck allows M9 straps of 2 um at most (M9.W.5).
 The straps next to the west and east edges of the core are both VSS, so
 VSS has one strap more than VDD.
 
-The M7 straps (0.544 um, a pair every 10.8 um) and the M5 and M6 straps of
-the top's cell strips stay inside the die and are not part of the table.
+The fill straps sit midway between the pairs and carry current across to
+the bumps, above all in the north strip beyond the last bump row. The M7
+straps (0.544 um, a pair every 10.8 um, centred on the partitions' pin
+pieces) and the M5 and M6 straps of the top's cell strips stay inside the
+die and are not part of the table.
 
 Via arrays
 ----------
@@ -159,19 +169,19 @@ Via arrays
      - Where
    * - V7
      - M7 and M8
-     - 1,144
-     - 147 (21 x 7), 32 nm cuts at 46 nm spacing
-     - 0.544 x 1.6 um
+     - 2,288
+     - 147 (21 x 7) on a pair strap, 91 on a fill strap, 32 nm cuts at 46 nm spacing
+     - 0.544 x 1.6 um, 0.544 x 1.0 um
      - every crossing of an M7 and an M8 strap of one net
    * - V8
      - M8 and M9
-     - 2,028 VDD, 2,080 VSS
-     - 224 (14 x 16), 40 nm cuts at 74 nm spacing
-     - 1.8 x 1.6 um
+     - 4,056 VDD, 4,160 VSS
+     - 224 (14 x 16) on a pair strap, 144 on a fill strap, 40 nm cuts at 74 nm spacing
+     - 1.8 x 1.6 um, 1.8 x 1.0 um
      - every crossing of an M8 and an M9 strap of one net
 
-Every M9 strap meets all 52 M8 straps of its net, so the V8 count of a net
-is 52 times its M9 strap count.
+Every M9 strap meets all 104 M8 straps of its net, so the V8 count of a net
+is 104 times its M9 strap count.
 
 Feed points
 -----------
@@ -233,40 +243,40 @@ Partition supply pins
 
 The partitions are placed unrotated at x = 23.424 um, with their origins at
 y = 8.64, 152.64, 296.64 and 440.64 um (``u_partition3`` to
-``u_partition0``). Each has 11 M6 pin straps a net, 0.288 um wide and
+``u_partition0``). Each has 11 M6 straps a net, 0.288 um wide and
 198.83 um long, VDD at y = 6 + 12k and VSS at y = 12 + 12k um in its own
-frame. That is 88 pins in all. Every pin lies under an M8 strap of its net,
-and each M7 strap of that net that crosses it carries a V6 array (28 cuts,
-4 x 7) and a V7 array above it. A VDD pin has 19 such stacks (532 V6 cuts)
-and a VSS pin 18 (504 V6 cuts).
+frame. In the abstract each strap is cut into pins of up to 10.8 um, each
+centred on one M7 strap of its net: 19 pins on a VDD strap and 18 on a VSS
+strap, 1,628 in all. Every pin lies under an M8 strap of its net and carries
+one via stack, a V6 array (28 cuts, 4 x 7) and a V7 array above it.
 
 Currents
 --------
 
 The current is the sign-off power at the workload (TT) over the 0.7 V supply.
-The partition's figure is 126.476 mW from partition run 11. The top's own
-figure is 34.1287 mW from top run 35, because ``runs/signoff.csv`` holds no
-later power figure of the top. The current of each bump and pin below is an
-even share.
+The partition's figure is 126.476 mW from partition runs 11 and 12 (the same
+layout). The block's is 540.13 mW from top run 58, which counts each
+partition at that figure, so the top's own cells, memories included, take
+34.2 mW. The current of each bump and pin below is an even share.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (top run 35, partition run 11)
+   * - Figure (top run 58, partition run 12)
      - Workload
      - 1.25 x workload
-   * - Power of the top's own cells (top run 35)
-     - 34.1 mW
-     - 42.7 mW
-   * - Power of four partitions (4 x 126.5 mW, partition run 11)
+   * - Power of the top's own cells and memories
+     - 34.2 mW
+     - 42.8 mW
+   * - Power of four partitions (4 x 126.5 mW)
      - 505.9 mW
      - 632.4 mW
    * - Power in all
-     - 540.0 mW
-     - 675.0 mW
+     - 540.1 mW
+     - 675.2 mW
    * - Current in each rail (VDD, VSS)
-     - 771 mA
-     - 964 mA
+     - 772 mA
+     - 965 mA
    * - Current in a VDD bump (33 bumps)
      - 23.4 mA
      - 29.2 mA
@@ -276,16 +286,18 @@ even share.
    * - Current of one partition, each rail
      - 180.7 mA
      - 225.9 mA
-   * - Current in a partition pin (11 a net)
-     - 16.4 mA
-     - 20.5 mA
+   * - Current in a partition VDD pin (209 a partition)
+     - 0.86 mA
+     - 1.08 mA
+   * - Current in a partition VSS pin (198 a partition)
+     - 0.91 mA
+     - 1.14 mA
 
 The requirement for the grid is a static drop of 3% a rail at 1.25 times the
 peak workload, of which the top's sign-off takes 1.8% at the workload. The
-static drop check of the top's sign-off fails on top run 55, with VDD at
-7.55% and VSS at 11.93% against 1.8%. ``signoff/pending`` records the cause.
-The drops of both levels added in ``runs/power_01_ir125.rst`` are those of
-top run 35 and partition run 8, and do not apply to the grid of top run 55.
+top's sign-off reads 1.53% (VDD) and 1.49% (VSS) on top run 58, worst in the
+north strip beyond the last bump row. Both levels' drops added at 1.25 times
+the workload come to 1.91% and 1.86% (``runs/power_03_ir125.rst``).
 
 Checking the table
 ------------------

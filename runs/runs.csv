@@ -43,6 +43,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 9,partition,final,,,,0,4,,79195,tie cell per constant port; grid vias on the register files widened to 0.120 um: M4.AUX.3 at the macros' edges
 10,partition,final,,,,0,0,,79195,grid vias narrowed to 0.072 um inside the pins; DRC and LVS pass; VSS drop 0.642% at the register files' clock buffers
 11,partition,final,25.2,0.0,6.9,0,0,15767,79195,rows reach 1 um from the register files; whole sign-off PASS
+12,partition,final,25.2,0.0,6.9,0,0,15767,79195,run 11's layout judged again after its abstract's supply pins were cut at the top's via stacks; whole sign-off PASS
 37,top,grt,,,,,,,,row stages, seed write registers, split M9 straps; job queue moved between bump rows; prime table spilled to the east strip; global route overflow
 38,top,grt,,,,34789,,,,row stages held beside their partitions, bus mid-column; overflow beside P1
 39,top,grt,,,,33725,,,,bus and seed stages beside the channel under P0; overflow there
@@ -54,3 +55,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 53,top,final,-81.1,-7578,-74.1,,0,,,trunk repeaters every 60 um; taken back
 54,top,final,1.6,0.0,7.8,,0,,,trunk nets named apart from their buffers; sign-off slack and clocks pass
 55,top,final,0.7,0.0,8.5,0,0,6225,23439,M9 straps start at the core edge; whole sign-off: 29 checks pass, IR fails with the partitions' current (7.55%/11.93%)
+56,top,final,-0.9,-1.2,,,,,23439,partition pins cut at the via stacks; M8 fill straps; placement moved; routed ECO at 0 ps of setup margin misses at two NoC inputs
+57,top,final,-0.7,-0.7,7.8,,,,23439,routed ECO keeps 3 ps of setup; the squeeze count path to the sequencer misses
+58,top,final,2.2,0.0,7.7,0,0,6274,23439,routed ECO repairs to 10 ps; whole sign-off PASS (31 checks); IR 1.53%/1.49%

@@ -9,16 +9,16 @@ with the matching beat of the key's stored half, which arrives from the NoC.
 The block is four identical hardened partitions of four cores each under a top
 level, built for ASAP7 at 1.5 GHz.
 
-![Top level after routing (top run 55): four partitions in a column, the west strip with the clock entry, the SRAMs in the north strip, M9 straps across the die](runs/top_final.png)
+![Top level after routing (top run 58): four partitions in a column, the west strip with the clock entry, the SRAMs in the north strip, M9 straps across the die](runs/top_final.png)
 
-The partition is **signed off**: its whole run of the sign-off command gave
-SIGNOFF PASS (partition run 11, commit `da83f39`), and so did its run with
-the release bars (`runs/release_01.rst`). The top is **not signed
-off**: its whole run (top run 55) passes 29 checks, timing, clocks, DRC, LVS
-and the partitions' own run among them, and fails only static IR drop, which
-reads 7.5% (VDD) and 11.9% (VSS) against 1.8% once the four partitions'
-current is drawn at the top. Each open item stands in `signoff/pending` with its figure and cause,
-and the table below gives it.
+Both levels are **signed off**. The partition's whole run of the sign-off
+command gave SIGNOFF PASS (partition run 11, commit `da83f39`, and run 12 on
+the same layout after its abstract's supply pins were cut at the top's via
+stacks), and so did its run with the release bars (`runs/release_01.rst`).
+The top's whole run gave SIGNOFF PASS with 31 checks (top run 58, commit
+`31a3c3d`), with the four partitions as hardened blocks that draw their own
+run's power (`runs/top_14_signoff.rst`). `signoff/pending` is empty. The
+release runs from a clean checkout are recorded in `doc/release.rst`.
 
 **RTL**: the RTL was frozen at commit `c84ca01` and changed once since, at
 `4a4df08`, for setup misses that layout could not fix: a register stage per
@@ -28,29 +28,32 @@ write registers beside the SRAM and `noc_ready` from flops of its own
 
 ## Targets
 
-Partition figures come from its whole sign-off run (partition run 11,
-`runs/partition_10_signoff.rst`); top figures from its whole sign-off run
-(top run 55, `runs/top_12_signoff.rst`, layout of commit `b3be8a0`); bench figures from the same top run.
+Partition figures come from its whole sign-off runs (partition runs 11 and
+12, one layout, `runs/partition_10_signoff.rst`); top figures from its whole
+sign-off run (top run 58, `runs/top_14_signoff.rst`, layout of commit
+`2e42024`) and the own clock report of the same layout; bench figures from
+the same top run.
 
 | Target | Specification | Partition | Top |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 20 ps uncertainty (666.67 ps) | slack >= 0 | +25.2 ps | +0.7 ps |
-| Hold, every corner and mode (8 ps uncertainty) | slack >= 0 | +6.9 ps | +8.5 ps |
-| Port registers near the mean clock arrival (5% of the period) | <= 33.3 ps | 23.0 ps | 22.8 ps (worst corner) |
-| Clock-pin slew, every corner | <= 60 ps | 43.8 ps at TT | 38.2 ps at TT |
-| Static IR drop at the workload, partitions' current included at the top | partition 0.6%, top 1.8% | 0.51% | **7.5% VDD, 11.9% VSS (open)** |
+| Setup at SS, 5% OCV, 20 ps uncertainty (666.67 ps) | slack >= 0 | +25.2 ps | +2.2 ps |
+| Hold, every corner and mode (8 ps uncertainty) | slack >= 0 | +6.9 ps | +7.7 ps |
+| Port registers near the mean clock arrival (5% of the period) | <= 33.3 ps | 23.0 ps | 23.1 ps (SS, the worst corner) |
+| Clock-pin slew, every corner | <= 60 ps | 43.8 ps at TT | 52.5 ps at SS, 34.7 ps at TT |
+| Static IR drop at the workload, partitions' current included at the top | partition 0.6%, top 1.8% | 0.51% | 1.53% VDD, 1.49% VSS |
+| Both levels' drops added at 1.25 times the workload (`make ir-combine`) | <= 3% | | 1.91% VDD, 1.86% VSS (`runs/power_03_ir125.rst`) |
 | Router violations | 0 | 0 | 0 |
 | DRC (sampled windows) | 0 | 0 | 0 (303 of 1,512 windows) |
 | LVS | clean | pass | pass |
 | Outline | partition <= 27,000 um2, top <= 150,000 um2 | 26,934 um2 | 149,921 um2 |
 | Cells after synthesis | planned 140,000 and 60,000 (1.5x allowed) | 79,195 | 23,439 |
-| SLVT share (placed, `scripts/slvt_share.py`) | <= 28% of cells | 6.3% | 1.7% |
+| SLVT share (placed, `scripts/slvt_share.py`) | <= 28% of cells | 6.3% | 2.1% |
 | Candidates per 1,000 cycles (workload) | >= 28,000 | 7,000 (four cores) | 28,000 |
 | Job to first beat | <= 44 cycles | | 42 |
-| Power at the workload (TT) | estimate 250 mW for the block | 126.5 mW | 540.0 mW for the block |
+| Power at the workload (TT) | estimate 250 mW for the block | 126.5 mW | 540.1 mW for the block |
 | Coverage (lines, branches) | >= 90% | 99.7%, 98.6% | 99.6%, 99.0% |
 | Mutants caught (all, control) | >= 85%, 70% | 93%, 90% | 90%, 95% (survivors in `tb/README.rst`) |
-| Own checks on the final netlists | pass | equivalence, scan shift (8 chains) pass | equivalence and scan shift (36 chains) pass; flat timing fails at one NoC input (-12.0 ps, `signoff/pending`) |
+| Own checks on the final netlists | pass | equivalence, scan shift (8 chains) pass | equivalence, scan shift (36 chains) and flat timing (+4.0 ps setup, every mode and corner) pass |
 
 Every figure names the run that made it; the table of runs is
 `runs/runs.csv` and the sign-off figures are in `runs/signoff.csv`.
