@@ -88,7 +88,7 @@ signoff: layout
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	$(MAKE) equiv scan-sim flat-timing checks || status=1; \
+	$(MAKE) equiv scan-sim flat-timing checks FLAT_FROM=signoff || status=1; \
 	exit $$status
 
 # Views for chip integration (flow/handoff.mk)

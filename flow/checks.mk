@@ -97,23 +97,42 @@ $(TOP_FLAT)/krg_top.spef: $(wildcard $(TOP_FINAL).odb) | top-routed
 HANDOFF ?= build/handoff
 FLAT_TOP_SDC = $(HANDOFF)/sdc
 
+# Netlists and parasitics: the layout flow's, or with FLAT_FROM=signoff those
+# of each level's whole sign-off run, extracted for each corner. make signoff
+# takes the second.
+FLAT_FROM ?= layout
+ifeq ($(FLAT_FROM),signoff)
+flat_partition_netlist = build/signoff/krg_partition/layout/final.v
+flat_top_netlist = build/signoff/krg_top/layout/final.v
+flat_partition_spef = build/signoff/krg_partition/parasitics/$(1).spef
+flat_top_spef = build/signoff/krg_top/parasitics/$(1).spef
+else
+flat_partition_netlist = $(PARTITION_FINAL).v
+flat_top_netlist = $(TOP_FINAL).v
+flat_partition_spef = $(PARTITION_FINAL).spef
+flat_top_spef = $(TOP_SPEF)
+endif
+
 # $(1) mode, $(2) corner
 define flat_sessions
-$(PARTITION_FLAT)/$(1)_$(2).tsv: $(PARTITION_FINAL).v $(PARTITION_FINAL).spef FORCE
+$(PARTITION_FLAT)/$(1)_$(2).tsv: $(call flat_partition_netlist) $(call flat_partition_spef,$(2)) FORCE
 	mkdir -p $$(dir $$@)
-	FLAT_LIBS='$$(FLAT_$(2)_LIBS) $$(PARTITION_MACRO_LIBS)' FLAT_NETLISTS=$(PARTITION_FINAL).v \
-	FLAT_TOP=krg_partition FLAT_SPEF=$(PARTITION_FINAL).spef FLAT_INSTANCES= FLAT_BLOCK_SPEF= \
+	FLAT_LIBS='$$(FLAT_$(2)_LIBS) $$(PARTITION_MACRO_LIBS)' FLAT_NETLISTS=$(call flat_partition_netlist) \
+	FLAT_TOP=krg_partition FLAT_SPEF=$(call flat_partition_spef,$(2)) FLAT_INSTANCES= FLAT_BLOCK_SPEF= \
 	FLAT_SDC=constraints/krg_partition_$(1).sdc FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$$@.part \
 	  timeout 1800 $$(LAYOUT_SCRIPT) -threads $$(CHECK_THREADS) scripts/flat_timing.tcl > $$(basename $$@).log 2>&1 || \
 	  { tail -5 $$(basename $$@).log; echo "flat timing: FAIL: krg_partition $(1) $(2)"; exit 1; }
 	mv $$@.part $$@
 
-$(TOP_FLAT)/$(1)_$(2).tsv: top-routed $$(TOP_SPEF) $(PARTITION_FINAL).v $(PARTITION_FINAL).spef scripts/flat_timing.tcl \
-    $(FLAT_TOP_SDC)/krg_top_$(1).sdc
+$(TOP_FLAT)/$(1)_$(2).tsv: top-routed $(call flat_top_spef,$(2)) $(call flat_partition_netlist) \
+    $(call flat_partition_spef,$(2)) scripts/flat_timing.tcl
 	mkdir -p $$(dir $$@)
+	@test -f $(FLAT_TOP_SDC)/krg_top_$(1).sdc || \
+	  { echo "flat timing: FAIL: no $(FLAT_TOP_SDC)/krg_top_$(1).sdc (make handoff-build)"; exit 1; }
 	FLAT_LIBS='$$(FLAT_$(2)_LIBS) $$(FLAT_MACRO_LIBS)' \
-	FLAT_NETLISTS='$(PARTITION_FINAL).v $(TOP_FINAL).v' FLAT_TOP=krg_top FLAT_SPEF=$$(TOP_SPEF) \
-	FLAT_INSTANCES='$(PARTITION_INSTANCES)' FLAT_BLOCK_SPEF=$(PARTITION_FINAL).spef \
+	FLAT_NETLISTS='$(call flat_partition_netlist) $(call flat_top_netlist)' FLAT_TOP=krg_top \
+	FLAT_SPEF=$(call flat_top_spef,$(2)) FLAT_INSTANCES='$(PARTITION_INSTANCES)' \
+	FLAT_BLOCK_SPEF=$(call flat_partition_spef,$(2)) \
 	FLAT_SDC=$(FLAT_TOP_SDC)/krg_top_$(1).sdc FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$$@.part \
 	  timeout 3600 $$(LAYOUT_SCRIPT) -threads $$(CHECK_THREADS) scripts/flat_timing.tcl > $$(basename $$@).log 2>&1 || \
 	  { tail -5 $$(basename $$@).log; echo "flat timing: FAIL: krg_top $(1) $(2)"; exit 1; }
