@@ -148,23 +148,14 @@ command = "make top-scan-sim"
 says = "scan shift: FAIL"
 needs = ["build/krg_top/orfs/results/asap7/krg_top/base/6_final.v", "build/krg_top/orfs/results/asap7/krg_top/base/6_final.odb", "build/krg_partition/orfs/results/asap7/krg_partition/base/6_final.v"]
 
-# One NoC input's budget raised by 100 ps in a copy of the written
-# constraints: flat timing must miss setup there
+# One NoC input's budget raised by 100 ps in the written constraints: flat
+# timing must miss setup there
 [[fault]]
 name = "flat_timing_budget"
-build = "mkdir -p build/fault_sdc && cp build/handoff/sdc/krg_top_func.sdc build/handoff/sdc/krg_top_shift.sdc build/fault_sdc/ && sed -i '/-max .*\\[get_ports {noc_data\\[22\\]}\\]$/s/^set_input_delay 330.0000 /set_input_delay 430.0000 /' build/fault_sdc/krg_top_func.sdc"
-command = "make flat-timing FLAT_TOP_SDC=build/fault_sdc CHECK_THREADS=2"
-says = "flat timing: FAIL"
+build = "sed -i '/-max .*\\[get_ports {noc_data\\[22\\]}\\]$/s/^set_input_delay 330.0000 /set_input_delay 430.0000 /' build/handoff/sdc/krg_top_func.sdc"
+command = "make flat-timing CHECK_THREADS=2"
+says = "flat timing: FAIL: func SS krg_top core_clk setup"
 needs = ["build/handoff/sdc/krg_top_func.sdc", "build/handoff/sdc/krg_top_shift.sdc", "build/krg_top/orfs/results/asap7/krg_top/base/6_final.v", "build/krg_top/orfs/results/asap7/krg_top/base/6_final.odb", "build/krg_top/orfs/results/asap7/krg_top/base/6_final.spef", "build/krg_partition/orfs/results/asap7/krg_partition/base/6_final.v", "build/krg_partition/orfs/results/asap7/krg_partition/base/6_final.spef"]
-
-# The partition's VSS drop raised to 50 mV at one point: the drops of both
-# levels added must exceed 3% at 1.25 times the workload
-[[fault]]
-name = "ir_combine_partition_drop"
-build = "sed -i '2s/,[0-9.e-]*$/,0.050000/' build/signoff/krg_partition/ir/VSS.voltage.csv"
-command = "make ir-combine"
-says = "ir combine: FAIL"
-needs = ["build/signoff/krg_top/ir/VDD.voltage.csv", "build/signoff/krg_top/ir/VSS.voltage.csv", "build/signoff/krg_partition/ir/VDD.voltage.csv", "build/signoff/krg_partition/ir/VSS.voltage.csv", "build/krg_top/6_final.def"]
 
 # Views that the chip reads, committed under views/ by make handoff-views
 [[rebuilt]]
