@@ -16,16 +16,18 @@ Each interface has the edge that faces its neighbour. The NoC and MAC lanes
 are placed beside their partitions, so lane p enters and leaves the block
 level with ``u_partition<p>``. Pins on the west and east edges are on M4, and
 pins on the north and south edges on M5. Each is a 0.084 x 0.024 um shape at
-the die edge, at least 0.128 um from the next pin and 1 um clear of the
-corners.
+the die edge, 1 um or more clear of the corners. The placement script asks
+for 0.128 um between pins, but the pins lie on a 0.096 um grid, and the
+closest are 0.096 um apart centre to centre.
 
 ``flow/scripts/top_pins.tcl`` gives each group a region of its edge, taken
 from the floorplan plan. A lane's region is its partition's height less 1 um
 at each end. The clock entry shares 6 um in the middle of the channel between
 ``u_partition1`` and ``u_partition2`` with the core reset and the NoC
 handshake, so the ``core_clk`` trunk reaches every lane alike. The placed
-positions below are pin centres in the routed top of top run 55, and the top's
-abstract (``lef/krg_top.lef`` under Hand-off views) has the same pin shapes.
+positions below are pin centres in the routed top of top run 58, where every
+pin is where it was in top run 55. The top's abstract (``lef/krg_top.lef``
+under Hand-off views) has the same pin shapes.
 
 .. list-table::
    :header-rows: 1
@@ -93,12 +95,15 @@ abstract (``lef/krg_top.lef`` under Hand-off views) has the same pin shapes.
 
 The AXI4-Lite region starts at the east side of the seed table, beside the
 slave. The placement script also allows M6 on the west and east
-edges and M7 on the north and south edges, but no pin of top run 55 uses them.
+edges and M7 on the north and south edges, but no pin of top run 58 uses them.
 
 The supplies are on M9 straps of 1.8 um that run over the whole die height,
 VSS and VDD alternating 3 um apart, from a first VSS strap at x = 2.372 to
 4.172 um and a first VDD strap at x = 5.372 to 7.172 um. There are 40 VSS and
-39 VDD straps. The abstract gives them as the supply pins.
+39 VDD straps. The abstract gives them as the supply pins. The M8 straps
+below them, with the fill straps that top run 58 added between the pairs, are
+not pins of the abstract, and *krg_top power interface for the package*
+describes them.
 
 Clocks
 ------
@@ -199,9 +204,9 @@ Clock arrival
 
 A neighbour's registers are clocked together with the block's when the chip's
 tree reaches the block's clock pin earlier by the block's mean insertion
-delay, for ``core_clk`` 544.4 ps at SS. The hand-off Liberty views hold these
+delay, for ``core_clk`` 536.9 ps at SS. The hand-off Liberty views hold these
 latencies, so a chip-level timing run with them needs nothing from the tables
-below. The figures are from the clock report of the routed top of top run 55
+below. The figures are from the clock report of the routed top of top run 58
 (``build/top/clock_report/6_final.txt``), in ps from the clock pin.
 
 .. list-table:: Mean clock arrival at the top's registers
@@ -213,28 +218,28 @@ below. The figures are from the clock report of the routed top of top run 55
      - ``axi_clk``, all 2,892 registers
      - ``axi_clk``, 100 port registers
    * - SS
-     - 544.4
-     - 545.6
-     - 572.2
-     - 570.8
+     - 536.9
+     - 541.0
+     - 584.3
+     - 582.4
    * - TT
-     - 394.2
-     - 395.5
-     - 402.9
-     - 402.7
+     - 388.3
+     - 392.0
+     - 410.2
+     - 410.1
    * - FF
-     - 308.1
-     - 309.1
-     - 307.1
-     - 307.8
+     - 303.5
+     - 306.5
+     - 311.6
+     - 312.9
 
 Budgets count from the mean of all the top's registers on the clock, and the
-mean of the port registers alone is within 1.4 ps of it. Sign-off requires
+mean of the port registers alone is within 4.1 ps of it. Sign-off requires
 every register on a port path to lie within 5% of the period of that mean at
 every corner, which is 33.3 ps for ``core_clk`` and 66.7 ps for ``axi_clk``.
 Note that the limit applies to each register's distance from the mean and not
 to the spread between the earliest and the latest, which exceeds 33.3 ps on
-``core_clk`` at every corner. Top run 55 meets the limit at all three corners.
+``core_clk`` at every corner. Top run 58 meets the limit at all three corners.
 
 .. list-table:: Port registers against the mean
    :header-rows: 1
@@ -245,27 +250,28 @@ to the spread between the earliest and the latest, which exceeds 33.3 ps on
      - ``axi_clk`` earliest to latest (spread)
      - ``axi_clk`` farthest from the mean, limit 66.7
    * - SS
-     - 521.5 to 558.2 (36.8)
-     - 23.0
-     - 566.2 to 575.9 (9.7)
-     - 6.0
-   * - TT
-     - 376.0 to 414.3 (38.3)
-     - 20.1
-     - 398.7 to 410.9 (12.2)
-     - 7.9
-   * - FF
-     - 286.6 to 331.2 (44.6)
+     - 513.8 to 554.1 (40.3)
      - 23.1
-     - 303.5 to 317.9 (14.4)
-     - 10.8
+     - 580.2 to 586.7 (6.5)
+     - 4.2
+   * - TT
+     - 371.3 to 406.7 (35.4)
+     - 18.4
+     - 408.8 to 412.9 (4.1)
+     - 2.7
+   * - FF
+     - 282.5 to 325.6 (43.1)
+     - 22.1
+     - 310.9 to 315.9 (5.0)
+     - 4.4
 
 The partitions' clock pins are reached earlier than the top's registers by the
 insertion delay of the partition's view, 295.2 ps at SS, 211.8 ps at TT and
-164.5 ps at FF. In the table below the figure in parentheses is the arrival at
-the partition's registers, pin plus view, so the partitions' registers are
-clocked 3.4 to 17.2 ps after the top's own mean. The memories' clock pins are
-on ``core_clk`` as well.
+164.5 to 164.6 ps at FF. In the table below the figure in parentheses is the
+arrival at the partition's registers, pin plus view. The partitions' registers
+are therefore clocked between 3.9 ps before and 18.7 ps after the top's own
+mean, and ``u_partition2`` and ``u_partition3`` are the late ones. The
+memories' clock pins are on ``core_clk`` as well.
 
 .. list-table:: Clock arrival at the macros' clock pins
    :header-rows: 1
@@ -275,29 +281,29 @@ on ``core_clk`` as well.
      - TT
      - FF
    * - ``u_partition0/core_clk``
-     - 258.9 (554.2)
-     - 191.1 (402.9)
-     - 151.2 (315.8)
+     - 241.4 (536.7)
+     - 177.5 (389.3)
+     - 140.1 (304.7)
    * - ``u_partition1/core_clk``
-     - 266.4 (561.6)
-     - 192.4 (404.2)
-     - 149.4 (313.9)
+     - 241.3 (536.5)
+     - 173.9 (385.7)
+     - 135.1 (299.6)
    * - ``u_partition2/core_clk``
-     - 265.6 (560.7)
-     - 190.3 (402.0)
-     - 147.1 (311.6)
+     - 260.4 (555.6)
+     - 186.2 (398.0)
+     - 143.7 (308.2)
    * - ``u_partition3/core_clk``
-     - 260.7 (555.9)
-     - 188.7 (400.5)
-     - 146.9 (311.5)
+     - 258.2 (553.4)
+     - 186.8 (398.6)
+     - 145.6 (310.2)
    * - ``u_job_queue.u_ram.u_macro/clk``
-     - 582.3
-     - 422.2
-     - 330.2
+     - 557.0
+     - 405.6
+     - 318.6
    * - ``u_seed_table.u_ram.u_macro/clk``
-     - 592.4
-     - 429.5
-     - 335.3
+     - 566.1
+     - 413.5
+     - 326.0
 
 Reset sequencing
 ----------------
@@ -403,9 +409,11 @@ register. The shift-mode constraints (``constraints/krg_top_shift.sdc``) time
 shift and capture at ``scan_clk`` with the budgets given under Port budgets.
 At-speed capture is not constrained.
 
-The chains below are those of top run 55 over the partition of partition
-run 11. A chain marked inverted has an odd number of inversions between its
-ends, so the bit shifted out is the complement of the bit shifted in.
+The chains below are those of top run 58 over the partition of partition
+run 12 (``build/krg_top/scan_sim/chains.tsv``). The stitch of top run 58 gave
+the same chain lengths and inversions as that of top run 55. A chain marked
+inverted has an odd number of inversions between its ends, so the bit
+shifted out is the complement of the bit shifted in.
 
 .. list-table::
    :header-rows: 1
@@ -448,9 +456,9 @@ lengths, order and inversions can change with every layout run. Pattern
 generation must take them from the stitch log of the run that is taped out.
 
 ``make scan-sim`` simulates a shift through every chain of both levels' final
-netlists and compares what comes out with what went in. On top run 55 it
-passed all 36 chains of the top and all 8 of the partition (partition
-run 11). Capture is not simulated.
+netlists and compares what comes out with what went in. On top run 58 it
+passed all 36 chains of the top, and on partition run 11, whose layout
+partition run 12 keeps, all 8 of the partition. Capture is not simulated.
 
 Bump map and supply current
 ---------------------------
@@ -458,44 +466,45 @@ Bump map and supply current
 The block is fed from a flip-chip bump array over the whole die. *krg_top
 power interface for the package* describes the array, the straps and via
 arrays, and the strap table that ``make strap-plan`` writes for the package
-design. Its straps and bump origin are still those of top run 35, with 6 um
-M9 straps on a die of 239.436 um, so the figures here are of the current plan
-and top run 55's grid.
+design. Its figures are those of top run 58 over partition run 12, and the
+figures here agree with it.
 
 The array has 5 columns and 13 rows at a 50 um pitch in both directions,
 centred on the die. The bump in column c and row r is centred at
 (19.772 + 50c, 12.93 + 50r) um and is VDD when c + r is even, so VDD and VSS
 alternate in both directions and the south-west bump is VDD. That gives
-33 VDD and 32 VSS bumps. A 16 um square pad is reserved around each centre,
-and it covers three M9 straps of its own net. The bump's own pad and
+33 VDD and 32 VSS bumps. A 16 um square pad is reserved around each centre.
+Three M9 straps of the bump's net reach into it, and the two or three of them
+that lie wholly under it take the sign-off feed points, because the 50 um
+bump pitch is no multiple of the 6 um strap pitch. The bump's own pad and
 opening are for the package design to set within it.
 
 The current below is the power at the workload (TT) over the 0.7 V supply,
-shared evenly among the bumps and among each partition's supply pins, because
-top run 35's sign-off drew no current in the partitions and gives no split
-between bumps. No power figure of top run 55 is recorded yet, so the
-top's own figure is that of top run 35, which predates the row stages and the
-``core_clk`` trunk. The partition's figure is of partition run 11. The grid
-must keep the static drop within 3% a rail at 1.25 times the workload.
+shared evenly among the bumps and among each partition's supply pins. The
+power is that of the sign-off of top run 58, which counts each partition at
+the 126.5 mW of partition run 12 (the layout of partition run 11), so the
+top's own cells and memories take the remaining 34.2 mW. In the partition's
+abstract each M6 supply strap is cut into pins of up to 10.8 um, one on each
+of the top's M7 via stacks, which gives 209 VDD and 198 VSS pins a partition.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Figure (top run 58, partition run 12)
      - Workload
      - 1.25 x workload
-   * - Power of the top's own cells and memories (top run 35)
-     - 34.1 mW
-     - 42.7 mW
-   * - Power of four partitions (4 x 126.5 mW, partition run 11)
+   * - Power of the top's own cells and memories
+     - 34.2 mW
+     - 42.8 mW
+   * - Power of four partitions (4 x 126.5 mW)
      - 505.9 mW
      - 632.4 mW
    * - Power in all
-     - 540.0 mW
-     - 675.0 mW
+     - 540.1 mW
+     - 675.2 mW
    * - Current in each rail (VDD, VSS)
-     - 771 mA
-     - 964 mA
+     - 772 mA
+     - 965 mA
    * - Current in a VDD bump (33 bumps)
      - 23.4 mA
      - 29.2 mA
@@ -505,9 +514,39 @@ must keep the static drop within 3% a rail at 1.25 times the workload.
    * - Current of one partition, each rail
      - 180.7 mA
      - 225.9 mA
-   * - Current in a partition supply pin (11 a net)
-     - 16.4 mA
-     - 20.5 mA
+   * - Current in a partition VDD pin (209 a partition)
+     - 0.86 mA
+     - 1.08 mA
+   * - Current in a partition VSS pin (198 a partition)
+     - 0.91 mA
+     - 1.14 mA
+
+The grid must keep the static drop within 3% a rail at 1.25 times the
+workload, and the top's sign-off allows 1.8% of that at the workload. Both
+pass on top run 58. The top's sign-off reads its worst drop in the north
+strip beyond the last bump row, at a memory clock buffer on the north edge
+(VDD) and at the job queue (VSS). ``make ir-combine`` adds the partition's
+own drop to the top's at each partition (``runs/power_03_ir125.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static drop, worst point (top run 58, partition run 12)
+     - VDD
+     - VSS
+     - Limit
+   * - Top's sign-off, workload
+     - 1.53%
+     - 1.49%
+     - 1.8%
+   * - Both levels added, 1.25 x workload, top's own cells
+     - 1.91%
+     - 1.86%
+     - 3%
+   * - Both levels added, 1.25 x workload, worst partition (``u_partition2``)
+     - 1.33%
+     - 1.37%
+     - 3%
 
 SRAM power and timing
 ---------------------
@@ -540,8 +579,8 @@ includes them is an estimate.
 
 Sign-off adds the given figure to each instance on top of the power that the
 macro's Liberty view states. With both, the memories account for 24.5 mW of
-the partition's 126.5 mW (partition run 11) and 16.3 mW of the top's 34.1 mW
-(top run 35).
+the partition's 126.5 mW (partition run 12, as in partition run 11) and
+16.3 mW of the top's own 34.2 mW (top run 58).
 
 The typical view serves at SS and FF as well, so the constraints of both
 levels derate the memories' cell delays by 10% (late 1.10, early 0.90) in
@@ -555,7 +594,8 @@ Hand-off views
 ``build/handoff``, after ``make layout``, and writes a ``README.txt`` there
 that lists them. Each view is taken from the final database of its level, so
 it shows the layout that sign-off judged. Each path is also a make target of
-its own, such as ``make build/handoff/lib/krg_top_slow.lib``.
+its own, such as ``make build/handoff/lib/krg_top_slow.lib``. The views
+committed in ``views/`` are those of top run 58 and partition run 12.
 
 .. list-table::
    :header-rows: 1
@@ -578,7 +618,8 @@ its own, such as ``make build/handoff/lib/krg_top_slow.lib``.
    * - Abstract of ``krg_top``, signal pins and the M9 supply straps as pins
      - ``lef/krg_top.lef``
      - ``handoff``
-   * - Abstract of ``krg_partition``
+   * - Abstract of ``krg_partition``, each M6 supply strap as pins of up to
+       10.8 um at the top's via stacks
      - ``lef/krg_partition.lef``
      - ``partition-abstract``, copied by ``handoff``
    * - Liberty of ``krg_top`` at SS, TT and FF
@@ -621,11 +662,35 @@ The constraints are the ones that sign-off reads
 parasitics and written back by OpenSTA's ``write_sdc``, so they source nothing
 and hold only numbers. A port budget counts from the clock pin of the register
 nearest the mean clock arrival at all three corners (``-reference_pin``), so
-the files are meant for the final netlist with its parasitics.
+the files are meant for the final netlist with its parasitics. In the
+constraints of top run 58 the reference registers are ``row_seed_q[3][122]``
+for ``core_clk``, ``u_axi_slave.prime_value_q[28][17]`` for ``axi_clk`` and
+``row_seed_q[3][7]`` for ``scan_clk``.
 ``scripts/compare_sdc.py`` loads each written file and the constraints that
 it came from into OpenSTA on the final netlist and compares clocks, port
 delays by port and clock, exceptions and case analysis. Any difference fails
 ``make handoff``.
+
+``make flat-timing`` times both levels' final netlists and parasitics in one
+session per mode and corner (SS and FF), and the top's sessions read these
+written constraints. The project's constraints would pick each reference
+register by arrival among every register in the session, the partitions'
+included. On top run 55 (checks run 4) that moved the NoC budgets by 12 ps,
+and flat timing missed setup by 12.0 ps at a NoC input register. By default
+the sessions take the layout flow's netlists and parasitics. ``make
+signoff`` runs them with ``FLAT_FROM=signoff``, on the netlists and the
+extraction of each corner that the levels' own sign-off runs used.
+
+On top run 58 flat timing passes in both modes at both corners
+(``build/krg_top/flat_timing/summary.tsv``). With sign-off's netlists and
+parasitics the worst setup slack is +1.6 ps at ``u_partition0``'s
+``u_output.skid_data_q[267]`` (SS), and the worst hold slack +6.9 ps inside
+the partitions (FF). From the top's ``core_reset_east_q`` through
+``u_partition0``'s ``beat_ready`` to ``u_output.out_data_q[193]``, flat
+timing gives +2.4 ps at SS, and the top's sign-off, which times the
+partition by its Liberty view, reads +2.2 ps at ``u_partition0/beat_ready``.
+With the layout flow's parasitics the same paths read some ps more
+(+6.9 ps on the second).
 
 Sign-off holds the abstracts, the Liberty views and the constraints of both
 levels equal to the ones just built (``[[rebuilt]]``), against the copies in
@@ -636,16 +701,13 @@ Open items
 ----------
 
 The sign-off status of both levels stands at the head of the README, with its
-table of targets. These items are still open for integration:
+table of targets. ``signoff/pending`` lists what sign-off leaves open, with
+figure and cause, and it is empty since top run 58. These items are still
+open for integration:
 
-* ``signoff/pending`` lists what sign-off leaves open, with figure and cause.
-  It holds one item. Flat timing across both levels (``make flat-timing``,
-  checks run 4 on top run 55) misses setup by 12.0 ps at SS at one NoC input
-  register, because the flat session counts the port budget from a register
-  among the registers of all levels, where the top's own timing counts from
-  the top's registers. Every path across a partition's boundary agrees with
-  the levels' own figures.
-* The top's power, and with it every supply current above, is of top run 35
-  and has to be measured again on the current layout.
 * The memories' power and timing rest on the figures taken as given (SRAM
   power and timing).
+* Sign-off's DRC of the top is sampled. On top run 58 it covered 303 of the
+  die's 1,512 windows, with no violation. Its LVS traces the metal and vias to
+  the pins of the cells and the partitions and extracts no device, because the
+  kit has no LVS deck.

@@ -121,18 +121,29 @@ written on the final netlist (``build/handoff/sdc``), whose port budgets
 name their reference register. The project's constraints pick that register
 by arrival among all registers in the session, which in a flat session are
 the partitions' too, and that had moved the NoC budgets by 12 ps (checks
-run 4). The worst boundary path in flat timing runs from the top's
-``core_reset_east_q`` to ``u_partition0``'s ``beat_ready`` and on to
-``u_output.out_data_q[193]``. Flat gives +6.9 ps at SS, and the top's own
-timing through the partition's Liberty gives +11.1 ps on the same path. The
-``own`` column of ``build/krg_top/flat_timing/summary.tsv`` for the top
-comes from the layout flow's report, which times both modes at once with
-``scan_en`` free, so it does not compare with the func rows.
+run 4).
 
-The flat timing and IR combination checks now have planted faults in the
-top's configuration as well. Each was seen to fail by hand, and the
-configuration's ``--only faults`` run decides whether they are caught in
-the fault check's copy.
+The first pass took the layout flow's netlists and parasitics. There the
+path from the top's ``core_reset_east_q`` through ``u_partition0``'s
+``beat_ready`` to ``u_output.out_data_q[193]`` read +6.9 ps flat, and the
+top's own timing through the partition's Liberty, on the same parasitics,
++11.1 ps. Sign-off's own extraction reads that path about 9 ps slower: the
+top's sign-off gives +2.2 ps at ``u_partition0/beat_ready``, its worst
+setup. So flat timing now also runs on sign-off's netlists and the
+extraction of each corner (``make flat-timing FLAT_FROM=signoff``, which
+``make signoff`` uses). There the worst setup is +1.6 ps, at
+``u_partition0``'s ``u_output.skid_data_q[267]``, the same path reads
++2.4 ps flat against +2.2 ps at the pin, and the worst hold is +6.9 ps. The
+``own`` column of ``build/krg_top/flat_timing/summary.tsv`` for the top
+still comes from the layout flow's report of an earlier layout, which times
+both modes at once with ``scan_en`` free, and does not compare with the
+func rows.
+
+A planted fault for flat timing is now in the top's configuration (a NoC
+budget raised by 100 ps in the written constraints). The one for the IR
+combination was seen to fail by hand on a planted 50 mV point, but its
+command can't run in the fault check's copy, which leaves out the sign-off
+command's own output folders where the drop tables lie, so it is not listed.
 
 Not checked
 -----------

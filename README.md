@@ -53,7 +53,7 @@ the same top run.
 | Power at the workload (TT) | estimate 250 mW for the block | 126.5 mW | 540.1 mW for the block |
 | Coverage (lines, branches) | >= 90% | 99.7%, 98.6% | 99.6%, 99.0% |
 | Mutants caught (all, control) | >= 85%, 70% | 93%, 90% | 90%, 95% (survivors in `tb/README.rst`) |
-| Own checks on the final netlists | pass | equivalence, scan shift (8 chains) pass | equivalence, scan shift (36 chains) and flat timing (+4.0 ps setup, every mode and corner) pass |
+| Own checks on the final netlists | pass | equivalence, scan shift (8 chains) pass | equivalence, scan shift (36 chains) and flat timing on sign-off's netlists and parasitics (worst setup +1.6 ps, hold +6.9 ps) pass |
 
 Every figure names the run that made it; the table of runs is
 `runs/runs.csv` and the sign-off figures are in `runs/signoff.csv`.
