@@ -725,14 +725,16 @@ directions. M9 straps of 1.8 um run north to south across the whole die, VDD
 and VSS alternating at a 6 um pitch, since the DRC deck allows M9 and M8
 shapes of 2 um at most (M9.W.5). Each 16 um pad covers at least two straps of
 its own net and feeds them through a set of feed points. M8 straps of 1.6 um
-run east to west.
+run east to west, with fill straps of 1.0 um midway between them.
 
 A partition's grid ends in east-west M6 straps, which are its power pins. A
 top M8 strap lies over each and connects down through M7 via stacks. The
 partition's M6 pitch and offset (VDD at 6 + 12k um, VSS at 12 + 12k um), and
 the partition row pitch (134 + 10 = 144 um), are therefore multiples of the
 12 um M8 pitch, so every instance sees the
-same straps. The top's own cell strips have M1 and M2 rails and M5 and M6
+same straps. In the partition's abstract each M6 strap is cut into pins of
+up to 10.8 um, one on each M7 via stack of its net, and the top centres its
+M7 straps on them. The top's own cell strips have M1 and M2 rails and M5 and M6
 straps up to M8, and the SRAMs have M5 straps of their own over their M4
 pins. The strap and via plan for the package team is produced by the scripts
 that build the grid (doc/package.rst).
@@ -741,7 +743,10 @@ The grid is sized for the measured power, not for the plan's estimate of
 0.25 W. Each partition draws about 127 mW at the workload and the top's own
 logic about 34 mW, some 540 mW for the block, so the top's grid carries
 almost all of its current down to the partitions' M6 pins. The top's static
-drop is judged with the four partitions' current at their pins.
+drop is judged with the four partitions' current at their pins. The analysis
+draws a hardened block's current at the centre of each pin shape, so the
+pins are cut where the current enters, at the via stacks (top run 58: 1.53%
+VDD and 1.49% VSS against 1.8%).
 
 Risks
 -----
