@@ -6,10 +6,9 @@ open to doubt, with what we changed and the test or run that shows the change
 works. Bench runs are named as in *Duvetyn-KRG specification*, Verification
 plan. Every bench run named here passes in the sign-off command's bench check
 at both levels, and both protocol models run without error. The top's port
-skew (R14) and its sign-off timing (R17) are judged in the top's whole
-sign-off run, and both still miss; the README's targets table and
-``signoff/pending`` say by how much. R22 to R26 came from the routed top's
-sign-off and flat timing.
+skew (R14), its sign-off timing (R17) and its static drop (R31) are judged
+in the top's whole sign-off run, which passes on top run 58. R22 to R26 came
+from the routed top's sign-off and flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -279,3 +278,24 @@ sign-off and flat timing.
        the pin. A tie cell drives each constant output port of the
        partition, which also clears the LVS shorts of R25.
      - DRC and LVS of both levels' whole sign-off runs.
+   * - R31
+     - With each partition drawing its 126.5 mW at the top, static drop read
+       7.55% (VDD) and 11.93% (VSS) against 1.8%. The analysis drew each
+       partition's current at the middle of its 199 um M6 straps, up to
+       5.4 um of M6 from the nearest via stack (top run 55).
+     - High
+     - The partition's abstract cuts each M6 strap into pins centred on the
+       top's M7 via stacks, and M8 fill straps of 1.0 um lie midway between
+       the M8 pairs for the north strip beyond the last bump row.
+     - The top's whole sign-off run 58 (1.53% and 1.49%), and both levels'
+       drops added at 1.25 times the workload (1.91% and 1.86% against 3%).
+   * - R32
+     - Flat timing missed by 12.0 ps at a NoC input, because the flat
+       session picked the port budgets' reference register among the
+       partitions' registers as well (checks run 4).
+     - Low
+     - The top's flat sessions read the constraints written on the final
+       netlist, which name the reference register, and ``make signoff`` runs
+       them on sign-off's netlists and parasitics.
+     - ``make flat-timing FLAT_FROM=signoff`` on run 58 (+1.6 ps setup,
+       +6.9 ps hold), and a planted budget fault in the top's configuration.
