@@ -84,6 +84,11 @@ ci: lint test-model bench coverage mutants layout early checks equiv routed
 SIGNOFF_FLAGS ?=
 signoff: layout
 	$(MAKE) handoff-build
+	$(MAKE) strap-plan
+	$(MAKE) partition-timing STAGE=6_final CORNER=slow
+	$(MAKE) partition-timing STAGE=6_final CORNER=fast
+	$(MAKE) top-timing TOP_STAGE=6_final TOP_CORNER=SS
+	$(MAKE) top-timing TOP_STAGE=6_final TOP_CORNER=FF
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
