@@ -6,7 +6,9 @@ notes. It holds the RTL, constraints, layout scripts and sign-off
 configuration of both levels, from which ``make layout`` rebuilds the routed
 databases and ``make handoff`` the views that chip integration takes.
 
-Release 1.0 is **not signed off** at the top. The partition is.
+Both levels are signed off. Each passed a whole run with ``--record`` in
+the project's build and the release bars on a build made from a clean
+checkout.
 
 Verdicts
 --------
@@ -15,45 +17,59 @@ Verdicts
    :header-rows: 1
 
    * - Level
-     - Whole run of the sign-off command
-     - Release bars (``signoff run --release``)
+     - Whole run with ``--record`` (project build)
+     - ``make signoff SIGNOFF_FLAGS=--release`` (clean checkout)
    * - ``krg_partition``
-     - SIGNOFF PASS, partition run 11 (``runs/partition_10_signoff.rst``)
-     - SIGNOFF PASS, 30 checks, its four planted faults caught
-       (``runs/release_01.rst``)
+     - SIGNOFF PASS, partition run 12, 30 checks, the layout of partition
+       run 11 (``runs/top_14_signoff.rst``)
+     - SIGNOFF PASS, 30 checks, its four planted faults caught,
+       every recorded figure within the bar (``runs/release_02.rst``)
    * - ``krg_top``
-     - SIGNOFF FAIL, top run 55 (``runs/top_12_signoff.rst``): 29 checks
-       pass, static IR drop fails
-     - not run: the top's open IR item fails the release bars by definition
+     - SIGNOFF PASS, top run 58, 31 checks (``runs/top_14_signoff.rst``)
+     - SIGNOFF PASS, 31 checks, six planted faults caught, every
+       recorded figure within the bar, after ``make signoff`` was made to
+       write the strap plan and the flow's timing reports (the first attempt
+       failed those two faults, ``runs/release_02.rst``)
+
+The clean checkout run is recorded in ``runs/release_02.rst``. It builds
+both levels from the committed files, writes the hand-off views, runs the
+sign-off command on each level with the release bars, and then the own
+checks (equivalence, scan shift, flat timing on sign-off's netlists and
+parasitics, floorplan and SLVT share).
 
 What is signed off
 ------------------
 
 The partition: function (bench, coverage 99.7% of lines and 98.6% of
-branches, mutants 93%), equivalence, crossings, timing at SS, TT and FF in
-the functional and shift modes (setup +25.2 ps, hold +6.9 ps), clocks,
+branches, mutants 93% and 90%), equivalence, crossings, timing at SS, TT and
+FF in the functional and shift modes (setup +25.2 ps, hold +6.9 ps), clocks,
 electrical rules, placement, routing, the power grid and its static drop
 (0.51%), DRC on the sampled windows, LVS, and its outline (26,934 um2).
 
-At the top, every check of the whole run passed except static IR drop:
-timing (setup +0.7 ps, hold +8.5 ps), clocks, DRC on the sampled windows,
-LVS, equivalence, the bench, the outline (149,921 um2) and the partitions
-judged as hardened blocks by their own run.
+The top, with the four partitions as hardened blocks judged by their own
+run: function (coverage 99.6% and 99.0%, mutants 90% and 95%), equivalence,
+crossings, timing (setup +2.2 ps, hold +7.7 ps), clocks (port registers
+within 23.1 ps of the mean arrival), electrical rules, routing, static drop
+with the partitions' current (1.53% VDD, 1.49% VSS against 1.8%), DRC on the
+sampled windows, LVS, the outline (149,921 um2) and the hand-off views held
+equal to the committed ones. Both levels' drops added at 1.25 times the
+workload are 1.91% and 1.86% against 3% (``runs/power_03_ir125.rst``).
 
-What is open, and why
----------------------
+What is not covered
+-------------------
 
-* Static IR drop at the top, 7.55% (VDD) and 11.93% (VSS) against 1.8%,
-  with each partition counted at the 126.5 mW of its own run. The top's
-  M7, M8 and M9 straps were sized when the analysis drew only the top's own
-  34 mW, and the analysis draws a partition's current at the middle of each
-  of its supply pins. A grid for the measured 540 mW was not reached.
-* Flat timing, the project's own check across both levels: -12.0 ps at one
-  NoC input at SS, where the flat session counts the port budget from a
-  reference register among all levels' registers. Every path across a
-  partition's boundary agrees with the levels' own figures.
-
-``signoff/pending`` lists each with its figure.
+* DRC is sampled: 303 of the top's 1,512 windows. The two rules that a
+  sampled run once missed were fixed in the scripts that draw every
+  instance (design review R30).
+* LVS traces the GDS's metal and vias to the cells' and partitions' pins.
+  The kit has no LVS deck, so no device is extracted.
+* The memories have no layout and only typical timing views. Their power is
+  the locked macro power, so the drop figures are estimates.
+* The top's margins are small: +2.2 ps of setup in sign-off, and +1.6 ps
+  in flat timing on sign-off's parasitics.
+* The IR combination script has no planted fault in the sign-off
+  configuration. Its fault was seen failing by hand, but the fault check's
+  copies leave out the sign-off output folders that hold the drop tables.
 
 Hand-off views
 --------------
@@ -67,5 +83,6 @@ SRAMs and register files have no layout in this kit. The constraints are
 written by OpenSTA on the final netlist and parasitics and compared with the
 constraints that sign-off reads, and all four modes agree. The abstracts,
 timing views and constraints are committed under ``views/``, where
-sign-off's ``[[rebuilt]]`` check holds them equal to the views just built
-(both levels pass, ``--only rebuilt``).
+sign-off's ``[[rebuilt]]`` check holds them equal to the views just built.
+The partition's abstract gives each M6 supply strap as pins centred on the
+top's via stacks (*Duvetyn-KRG specification*, Power grid).
