@@ -80,6 +80,9 @@ ci: lint test-model bench coverage mutants layout early checks equiv routed
 
 # Every level from a clean checkout to GDS, the hand-off views that sign-off
 # holds equal to the committed ones, every check, then the own scripts.
+# The top's drop tables come first from a run of its ir check alone, and are
+# copied with the partition's under build/ir, where the top's whole run finds
+# them for the IR combination's planted fault (flow/power.mk).
 # A release run: make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_FLAGS ?=
 signoff: layout
@@ -90,10 +93,12 @@ signoff: layout
 	$(MAKE) top-timing TOP_STAGE=6_final TOP_CORNER=SS
 	$(MAKE) top-timing TOP_STAGE=6_final TOP_CORNER=FF
 	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	done; \
-	$(MAKE) equiv scan-sim flat-timing checks FLAT_FROM=signoff || status=1; \
+	signoff run signoff/krg_partition.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) ir-tables-krg_partition || status=1; \
+	signoff run signoff/krg_top.toml -j $(SIGNOFF_JOBS) --only ir --out build/signoff/krg_top.ir || status=1; \
+	$(MAKE) ir-tables-krg_top IR_FROM_krg_top=build/signoff/krg_top.ir || status=1; \
+	signoff run signoff/krg_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) equiv scan-sim flat-timing checks ir-combine FLAT_FROM=signoff || status=1; \
 	exit $$status
 
 # Views for chip integration (flow/handoff.mk)

@@ -3,6 +3,7 @@
 #   make strap-plan         bumps, M8 and M9 straps, via arrays, feed points and partition pins of the routed top
 #   make strap-plan-check   that table against the routed grid, the plan and the sign-off feed points
 #   make ir-maps            drop maps of both levels, scaled from the sign-off voltage tables
+#   make ir-tables          copies of both levels' sign-off voltage tables under build/ir
 #   make ir-combine         both levels' drops added at each partition instance, and their maps
 #
 # Every input is a variable, so that a copy of the build can stand in for it.
@@ -37,7 +38,7 @@ endef
 # OpenROAD's banner and read messages stay in the log
 POWER_QUIET = grep -vE '^(\[INFO|OpenROAD |Features |This program|Components of|\[WARNING ORD-0039)'
 
-.PHONY: strap-plan strap-plan-check ir-maps ir-combine
+.PHONY: strap-plan strap-plan-check ir-maps ir-combine ir-tables
 
 strap-plan:
 	$(power_plan_json)
@@ -52,10 +53,20 @@ strap-plan-check:
 
 # Drop at 1.25 times the workload. Static drop scales with the current, so
 # the workload run's tables are scaled. Name the runs that wrote the tables.
-IR_TOP ?= $(abspath build/signoff/krg_top/ir)
-IR_PARTITION ?= $(abspath build/signoff/krg_partition/ir)
-IR_TOP_RUN ?= top run 55
-IR_PARTITION_RUN ?= partition run 11
+#
+# The maps and the combination read copies of the sign-off voltage tables
+# under build/ir, not the sign-off output folders: a sign-off run empties its
+# own folder first, and the copies that its fault check makes leave those
+# folders out. IR_FROM_<level> is the sign-off output folder to copy from;
+# make signoff takes the top's from a run of the ir check alone, ahead of the
+# top's whole run, so that the combination's fault has tables to plant in.
+IR_TABLES ?= build/ir
+IR_FROM_krg_partition ?= build/signoff/krg_partition
+IR_FROM_krg_top ?= build/signoff/krg_top
+IR_TOP ?= $(abspath $(IR_TABLES)/krg_top)
+IR_PARTITION ?= $(abspath $(IR_TABLES)/krg_partition)
+IR_TOP_RUN ?= the top's sign-off tables in $(IR_TABLES)
+IR_PARTITION_RUN ?= the partition's sign-off tables in $(IR_TABLES)
 IR_SCALE ?= 1.25
 IR_LIMIT_PCT ?= 3.0
 IR_WORK ?= $(POWER_WORK)/ir125
@@ -71,6 +82,25 @@ python3 scripts/ir_map.py $(2)/$(4).voltage.csv $(IR_MAP_DIR)/ir125_$(1)_$(shell
   $(5) --scale $(IR_SCALE) --limit-pct $(call ir_share,krg_$(1)) \
   --title "krg_$(1) $(4) at $(IR_SCALE) x the workload: the drop of $(3) scaled by $(IR_SCALE), full red at $(call ir_share,krg_$(1))%"
 endef
+
+# Copies of one level's voltage tables, with the report's verdict line and
+# the folder they came from. A missing or empty table stops the copy.
+# (A pattern rule: make ir-tables-krg_top.)
+ir-tables-%: FORCE
+	@for net in VDD VSS; do \
+	  test -s $(IR_FROM_$*)/ir/$$net.voltage.csv || \
+	    { echo "ir tables: FAIL: no $$net table in $(IR_FROM_$*)/ir"; exit 1; }; \
+	done
+	rm -rf $(IR_TABLES)/$*
+	mkdir -p $(IR_TABLES)/$*
+	cp $(IR_FROM_$*)/ir/VDD.voltage.csv $(IR_FROM_$*)/ir/VSS.voltage.csv $(IR_TABLES)/$*/
+	python3 -c "import json, sys; report = json.load(open(sys.argv[1])); ir = report['checks']['ir']; \
+	  print(f'Copied from {sys.argv[2]} by make ir-tables-$*: sign-off {report[\"version\"]}, ir check {ir[\"status\"]}'); \
+	  [print(f'  {item[\"name\"]}: {item[\"status\"]}: {item[\"text\"]}') for item in ir['items']]" \
+	  $(IR_FROM_$*)/report.json $(IR_FROM_$*)/ir > $(IR_TABLES)/$*/source.txt
+	cat $(IR_TABLES)/$*/source.txt
+
+ir-tables: ir-tables-krg_partition ir-tables-krg_top
 
 ir-maps:
 	mkdir -p $(IR_MAP_DIR)

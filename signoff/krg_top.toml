@@ -131,6 +131,16 @@ command = "make strap-plan-check"
 says = "strap plan check: FAIL"
 needs = ["build/krg_top/6_final.def", "build/top/strap_plan.csv"]
 
+# One point of the partition's own VDD table 50 mV low (62.5 mV at 1.25
+# times the load, against 21 mV): the IR combination must fail. The tables
+# are the copies under build/ir that make signoff takes ahead of this run.
+[[fault]]
+name = "ir_combine_hot_point"
+build = "sed -i '2s/,[0-9.]*$/,0.650000/' build/ir/krg_partition/VDD.voltage.csv"
+command = "make ir-combine IR_WORK=build/ir/combine"
+says = "ir combine: FAIL: over 3.0%: VDD"
+needs = ["build/ir/krg_top/VDD.voltage.csv", "build/ir/krg_top/VSS.voltage.csv", "build/ir/krg_partition/VDD.voltage.csv", "build/ir/krg_partition/VSS.voltage.csv", "build/krg_top/6_final.def", "build/krg_partition/abstract/krg_partition.lef"]
+
 # One AND gate of the final netlist made an OR: equivalence must fail
 [[fault]]
 name = "equiv_gate_swapped"
