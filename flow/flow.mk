@@ -10,6 +10,8 @@
 include tools/tools.mk
 
 FLOW_THREADS ?= 8
+# The layout flow's install, where the environment doesn't name it
+FLOW_HOME ?= /opt/orfs/flow
 ORFS_PLATFORM := $(FLOW_HOME)/platforms/asap7
 ORFS_LIBS := $(ORFS_PLATFORM)/lib/NLDM
 VT_TAGS := R L SL
