@@ -10,8 +10,9 @@
 include tools/tools.mk
 
 FLOW_THREADS ?= 8
-# The layout flow's install, where the environment doesn't name it
-FLOW_HOME ?= /opt/orfs/flow
+# The layout flow's install, where the environment doesn't name it; exported,
+# since the top's settings read it before the flow's own makefile sets it
+export FLOW_HOME ?= /opt/orfs/flow
 ORFS_PLATFORM := $(FLOW_HOME)/platforms/asap7
 ORFS_LIBS := $(ORFS_PLATFORM)/lib/NLDM
 VT_TAGS := R L SL
