@@ -7,8 +7,8 @@ configuration of both levels, from which ``make layout`` rebuilds the routed
 databases and ``make handoff`` the views that chip integration takes.
 
 Both levels are signed off. Each passed a whole run with ``--record`` in
-the project's build and the release bars on a build made from a clean
-checkout.
+the project's build, and one ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout passed the release bars at both levels and every own check.
 
 Verdicts
 --------
@@ -18,24 +18,27 @@ Verdicts
 
    * - Level
      - Whole run with ``--record`` (project build)
-     - ``make signoff SIGNOFF_FLAGS=--release`` (clean checkout)
+     - ``make signoff SIGNOFF_FLAGS=--release`` (clean checkout of ``c2db74e``)
    * - ``krg_partition``
      - SIGNOFF PASS, partition run 12, 30 checks, the layout of partition
        run 11 (``runs/top_14_signoff.rst``)
      - SIGNOFF PASS, 30 checks, its four planted faults caught,
-       every recorded figure within the bar (``runs/release_02.rst``)
+       every recorded figure within the bar (``runs/release_03.rst``)
    * - ``krg_top``
      - SIGNOFF PASS, top run 58, 31 checks (``runs/top_14_signoff.rst``)
-     - SIGNOFF PASS, 31 checks, six planted faults caught, every
-       recorded figure within the bar, after ``make signoff`` was made to
-       write the strap plan and the flow's timing reports (the first attempt
-       failed those two faults, ``runs/release_02.rst``)
+     - SIGNOFF PASS, 31 checks, its seven planted faults caught, every
+       recorded figure within the bar (``runs/release_03.rst``)
 
-The clean checkout run is recorded in ``runs/release_02.rst``. It builds
-both levels from the committed files, writes the hand-off views, runs the
-sign-off command on each level with the release bars, and then the own
-checks (equivalence, scan shift, flat timing on sign-off's netlists and
-parasitics, floorplan and SLVT share).
+The clean checkout run is recorded in ``runs/release_03.rst`` (197 minutes).
+It builds both levels from the committed files, writes the hand-off views,
+the strap plan and the layout flow's final timing reports, runs the sign-off
+command on the partition with the release bars, copies its drop tables under
+``build/ir``, runs the top's ir check alone and copies its tables, runs the
+top with the release bars, and then the own checks (equivalence, scan shift,
+flat timing on sign-off's netlists and parasitics, floorplan and SLVT share,
+and the IR combination). An earlier clean-checkout run, at ``8254fd1``,
+failed two of the top's faults because ``make signoff`` did not yet write
+two files that they read (``runs/release_02.rst``).
 
 What is signed off
 ------------------
@@ -67,9 +70,6 @@ What is not covered
   the locked macro power, so the drop figures are estimates.
 * The top's margins are small: +2.2 ps of setup in sign-off, and +1.6 ps
   in flat timing on sign-off's parasitics.
-* The IR combination script has no planted fault in the sign-off
-  configuration. Its fault was seen failing by hand, but the fault check's
-  copies leave out the sign-off output folders that hold the drop tables.
 
 Hand-off views
 --------------

@@ -9,6 +9,11 @@ top's whole run 58 and of partition run 12 (each partition counted at the
 
    make ir-maps ir-combine IR_TOP_RUN="top run 58" IR_PARTITION_RUN="partition run 12"
 
+At that commit both targets read the sign-off output folders. They now read
+the copies under ``build/ir``, which ``make ir-tables`` takes from those
+folders (``make signoff`` does so itself); the same figures came out of
+the clean-checkout release run (``runs/release_03.rst``).
+
 .. code-block:: text
 
    net  instance           top at pins  own worst  combined      %  worst point

@@ -18,9 +18,10 @@ stacks), and so did its run with the release bars (`runs/release_01.rst`).
 The top's whole run gave SIGNOFF PASS with 31 checks (top run 58, commit
 `31a3c3d`), with the four partitions as hardened blocks that draw their own
 run's power (`runs/top_14_signoff.rst`). `signoff/pending` is empty. Both
-levels also passed the release bars (`signoff run --release`) on a build
-made by `make signoff` from a clean checkout (`runs/release_02.rst`,
-release notes in `doc/release.rst`).
+levels also passed the release bars (`signoff run --release`) in one
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `c2db74e`,
+with every planted fault caught and every own check passing
+(`runs/release_03.rst`, release notes in `doc/release.rst`).
 
 **RTL**: the RTL was frozen at commit `c84ca01` and changed once since, at
 `4a4df08`, for setup misses that layout could not fix: a register stage per
