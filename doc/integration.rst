@@ -708,6 +708,7 @@ open for integration:
 * The memories' power and timing rest on the figures taken as given (SRAM
   power and timing).
 * Sign-off's DRC of the top is sampled. On top run 58 it covered 303 of the
-  die's 1,512 windows, with no violation. Its LVS traces the metal and vias to
+  die's 1,512 windows, with no violation, and two further draws of 303
+  passed too (``runs/drc_01_seeds.rst``); the draws may overlap. Its LVS traces the metal and vias to
   the pins of the cells and the partitions and extracts no device, because the
   kit has no LVS deck.

@@ -63,7 +63,9 @@ What is not covered
 
 * DRC is sampled: 303 of the top's 1,512 windows. The two rules that a
   sampled run once missed were fixed in the scripts that draw every
-  instance (design review R30).
+  instance (design review R30). Two more draws on the top and one on the
+  partition (``--seed``) passed as well (``runs/drc_01_seeds.rst``); the
+  draws may overlap, so the die is still not covered in full.
 * LVS traces the GDS's metal and vias to the cells' and partitions' pins.
   The kit has no LVS deck, so no device is extracted.
 * The memories have no layout and only typical timing views. Their power is
