@@ -17,7 +17,6 @@ Partition (``build/signoff/krg_partition``):
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  ir           2 of 2 items passed, 1395 s
    PASS  drc          3 of 3 items passed, 1608 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
@@ -39,7 +38,6 @@ Top (``build/signoff/krg_top``):
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  slack        36 of 36 items passed, 234 s
    PASS  ir           2 of 2 items passed, 1533 s
    PASS  mutants      2 of 2 items passed, 3046 s
