@@ -4,6 +4,13 @@ SHELL := /bin/bash
 LEVELS := krg_partition krg_top
 SIGNOFF_JOBS ?= 6
 
+# Thread counts of the layout, fixed here and not open to the caller: the
+# placer and router repeat a run exactly only at the same count, and every
+# later rebuild must give the released base again (views/base)
+override FLOW_THREADS := 8
+override TOP_THREADS := 6
+override HANDOFF_THREADS := 4
+
 .PHONY: all ci lint unit model test-model bench mutants coverage layout early routed checks signoff handoff
 
 all: layout

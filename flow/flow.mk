@@ -9,7 +9,6 @@
 
 include tools/tools.mk
 
-FLOW_THREADS ?= 8
 # The layout flow's install, where the environment doesn't name it; exported,
 # since the top's settings read it before the flow's own makefile sets it
 export FLOW_HOME ?= /opt/orfs/flow

@@ -15,7 +15,6 @@ endif
 HANDOFF ?= build/handoff
 HANDOFF_BUILD ?= build
 HANDOFF_LAYOUT ?= layout
-HANDOFF_THREADS ?= 4
 HANDOFF_WORK := $(HANDOFF)/work
 OPENROAD ?= openroad
 STA ?= sta
@@ -52,13 +51,14 @@ HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS), \
   $(HANDOFF)/lef/$(level).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(level)_$(HANDOFF_VIEW_$(corner)).lib \
     $(HANDOFF)/spef/$(level)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc)) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc) \
+  $(HANDOFF)/base/$(level).base.txt) \
   $(HANDOFF)/grid_plan.csv
 
 # Committed under views/, where sign-off holds them equal to these ([[rebuilt]])
 HANDOFF_COMMITTED := $(foreach level,$(HANDOFF_LEVELS),lef/$(level).lef \
   $(foreach corner,$(HANDOFF_CORNERS),lib/$(level)_$(HANDOFF_VIEW_$(corner)).lib) \
-  $(foreach mode,$(HANDOFF_MODES),sdc/$(level)_$(mode).sdc))
+  $(foreach mode,$(HANDOFF_MODES),sdc/$(level)_$(mode).sdc) base/$(level).base.txt)
 
 HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),handoff-sdc-check-$(level)_$(mode)))
 
@@ -118,6 +118,13 @@ $(HANDOFF_WORK)/$(1).spef: $$($(1)_HANDOFF_RESULTS)/6_final.odb scripts/extract_
 	  $$(LAYOUT_SCRIPT) -threads $$(HANDOFF_THREADS) scripts/extract_spef.tcl \
 	  > $(HANDOFF_WORK)/$(1).extract.log 2>&1 || { tail -5 $(HANDOFF_WORK)/$(1).extract.log; exit 1; }
 endef
+
+# Digest of the base layers: every instance with its master, place and
+# orientation, fill, taps and spares included. A metal-only change must
+# leave it as it is.
+$(HANDOFF)/base/%.base.txt: $(HANDOFF_BUILD)/%/6_final.def scripts/base_digest.py
+	mkdir -p $(dir $@)
+	python3 scripts/base_digest.py $< --design $* --out $@
 
 # Abstracts. The partition's come from its own flow (partition-abstract).
 # The top's supply pins are its whole M9 straps, and the same session writes

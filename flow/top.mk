@@ -18,7 +18,6 @@ TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_WORK := $(abspath build/top)
 TOP_LAYOUT := $(abspath build/krg_top)
 TOP_RESULTS := $(TOP_LAYOUT)/orfs/results/asap7/krg_top/base
-TOP_THREADS ?= 6
 
 # The routed partition's views, which the layout, timing and sources read.
 # They are the partition flow's target, so no rule here names them as a

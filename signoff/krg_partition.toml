@@ -97,3 +97,9 @@ built = "build/handoff/lib/krg_partition_*.lib"
 [[rebuilt]]
 committed = "views/sdc/krg_partition_*.sdc"
 built = "build/handoff/sdc/krg_partition_*.sdc"
+
+# The released base layers: every instance, fill and taps included, with its
+# master, place and orientation. A rebuild must give them again.
+[[rebuilt]]
+committed = "views/base/krg_partition.base.txt"
+built = "build/handoff/base/krg_partition.base.txt"

@@ -180,6 +180,12 @@ built = "build/handoff/lib/krg_top_*.lib"
 committed = "views/sdc/krg_top_*.sdc"
 built = "build/handoff/sdc/krg_top_*.sdc"
 
+# The released base layers: every instance, fill and taps included, with its
+# master, place and orientation. A rebuild must give them again.
+[[rebuilt]]
+committed = "views/base/krg_top.base.txt"
+built = "build/handoff/base/krg_top.base.txt"
+
 # The written func constraints must match the ones sign-off reads: one
 # input delay moved by 1 ps must fail the comparison
 [[fault]]
