@@ -14,7 +14,8 @@ include flow/checks.mk
 include flow/power.mk
 
 RTL_FILES := $(TOP_RTL)
-CELL_MODELS := tests/unit/ICGx1_ASAP7_75t_R.sv
+CELL_MODELS := tests/unit/ICGx1_ASAP7_75t_R.sv tests/unit/TIEHIx1_ASAP7_75t_R.sv \
+  tests/unit/TIELOx1_ASAP7_75t_R.sv
 MACRO_MODELS := $(wildcard tb/macros/*.sv)
 
 # RTL checks

@@ -21,6 +21,7 @@
     "rtl/krg_sequencer.sv",
     "rtl/krg_ram_64x256.sv",
     "rtl/krg_seed_table.sv",
+    "rtl/krg_revision_bit.sv",
     "rtl/krg_axi_slave.sv",
     "rtl/krg_distributor.sv",
     "rtl/krg_output_stage.sv",

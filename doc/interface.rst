@@ -238,7 +238,9 @@ are handled at a time; a write completes when its response transfers.
    * - 0x000
      - ID
      - RO
-     - 0x4B524701.
+     - 0x4B5247 in [31:8] and the revision in [7:0]: [3:0] base layer
+       revision, [7:4] metal revision. This release reads 0x4B524702 (base
+       2, metal 0). Release 1.0 read 0x4B524701.
    * - 0x004
      - CONFIG
      - RO

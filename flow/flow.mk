@@ -38,7 +38,7 @@ PARTITION_BLACKBOXES :=
 
 TOP_RTL := $(PARTITION_RTL) rtl/krg_reset_sync.sv rtl/krg_job_port.sv \
   rtl/krg_job_queue.sv rtl/krg_ram_128x64.sv rtl/krg_ram_64x256.sv \
-  rtl/krg_seed_table.sv rtl/krg_sequencer.sv rtl/krg_axi_slave.sv \
+  rtl/krg_seed_table.sv rtl/krg_sequencer.sv rtl/krg_revision_bit.sv rtl/krg_axi_slave.sv \
   rtl/krg_distributor.sv rtl/krg_output_stage.sv rtl/krg_top.sv
 TOP_MACRO_LIBS := $(ORFS_LIBS)/fakeram7_64x256.lib $(ORFS_LIBS)/fakeram7_128x64.lib
 TOP_KEEP :=

@@ -64,7 +64,11 @@ module krg_axi_slave (
   localparam logic [11:0] ADDRESS_PRIME_VALID_LOW = 12'h038;
   localparam logic [11:0] ADDRESS_PRIME_VALID_HIGH = 12'h03C;
 
-  localparam logic [31:0] ID_VALUE = 32'h4B52_4701;
+  // The ID's low byte is the revision field: base layer revision in [3:0],
+  // metal revision in [7:4]. Each bit comes from a pair of tie cells, so a
+  // metal-only change can alter it.
+  localparam logic [23:0] ID_PREFIX = 24'h4B_5247;
+  localparam logic [7:0] REVISION = 8'h02;
   localparam logic [31:0] CONFIG_VALUE = {
     16'b0,
     8'(krg_pkg::REGION_ROWS),
@@ -120,6 +124,16 @@ module krg_axi_slave (
   logic         read_error;
   logic [5:0]   read_entry;
   logic [255:0] seed_stage_flat;
+  logic [7:0]   revision;
+
+  // Revision field
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    krg_revision_bit #(
+      .VALUE(REVISION[bit_index])
+    ) u_revision (
+      .value(revision[bit_index])
+    );
+  end
 
   // Handshake outputs drop in the first cycle of reset
   assign axi_awready = awready_q & rst_n;
@@ -358,7 +372,7 @@ module krg_axi_slave (
       read_data = seed_stage_q[read_address_q[4:2]];
     end else begin
       unique case (read_address_q)
-        ADDRESS_ID: read_data = ID_VALUE;
+        ADDRESS_ID: read_data = {ID_PREFIX, revision};
         ADDRESS_CONFIG: read_data = CONFIG_VALUE;
         ADDRESS_STATUS: read_data = {29'b0, error_sticky, commit_pending, core_in_reset};
         ADDRESS_ERROR: read_data = {31'b0, error_sticky};
