@@ -7,7 +7,11 @@
 // skid entry takes the offer whenever it is empty and the lane is stalled. A
 // load without a beat is never seen, because the valid flop stays low. So
 // beat_valid, which leaves a partition late in the cycle, reaches only the
-// two control flops of its lane and not the 281 data enables.
+// three control flops of its lane and not the 281 data enables.
+//
+// beat_ready comes from a flop of its own, loaded with the value that
+// ~skid_valid_q & rst_n will have in the next cycle. It takes the reset from
+// the synchronizer (sync_rst_n), one cycle ahead of the strip's register.
 //
 // A beat's first index is a multiple of four: each partition drives the two
 // low bits of beat_index as constants, from one tie net. They are left
@@ -16,6 +20,7 @@
 module krg_output_stage (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         sync_rst_n,
 
   input  logic [3:0]   beat_valid,
   output logic [3:0]   beat_ready,
@@ -44,6 +49,7 @@ module krg_output_stage (
     logic             out_valid_q;
     logic [WIDTH-1:0] out_data_q;
     logic             skid_valid_q;
+    logic             ready_q;
     logic [WIDTH-1:0] skid_data_q;
     logic [WIDTH-1:0] in_data;
     logic             accept;
@@ -53,7 +59,7 @@ module krg_output_stage (
                       beat_limb[8*p+:8], beat_index[16*p+2+:14], beat_error[p]};
 
     // Ready and valid drop in the first cycle of reset
-    assign beat_ready[p] = ~skid_valid_q & rst_n;
+    assign beat_ready[p] = ready_q;
     assign mac_valid[p] = out_valid_q & rst_n;
     assign {mac_regen[128*p+:128], mac_stored[128*p+:128], mac_slot[2*p+:2],
             mac_limb[8*p+:8], mac_index[16*p+2+:14], mac_error[p]} = out_data_q;
@@ -73,6 +79,12 @@ module krg_output_stage (
       end else if (accept) begin
         skid_valid_q <= 1'b1;
       end
+    end
+
+    // The skid entry is empty next cycle in reset, on advance, or when it
+    // stays empty for want of a beat
+    always_ff @(posedge clk) begin
+      ready_q <= sync_rst_n & (~rst_n | advance | ~(skid_valid_q | accept));
     end
 
     // Data, loaded on advance and on an empty skid entry alone

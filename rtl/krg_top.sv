@@ -488,6 +488,7 @@ module krg_top (
   krg_output_stage u_output_stage (
     .clk         (core_clk),
     .rst_n       (core_reset_east_q),
+    .sync_rst_n  (core_reset_n),
     .beat_valid  (beat_valid),
     .beat_ready  (beat_ready),
     .beat_regen  (beat_regen),
