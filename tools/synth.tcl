@@ -26,6 +26,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Both ties of every revision bit stay. The idle one drives nothing and
+# would be swept, and the live one would be folded into a constant.
+set revision_ties [get_cells -quiet *.u_revision.u_tie_*]
+if {[llength $revision_ties] > 0} {
+  set_dont_touch $revision_ties
+}
+
 # Each slot stays a module, so that its cells carry its path for the regions
 if {$::env(SYNTH_KEEP_MODULES) ne ""} {
   set_keep_hierarchy {*}$::env(SYNTH_KEEP_MODULES)
