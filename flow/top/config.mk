@@ -41,6 +41,9 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL = $(TOP_SCRIPTS)/top_grid_check.tcl
 
+# Before the floorplan: the revision field's ties stay as synthesis left them
+export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/revision_ties.tcl
+
 # After the floorplan: scan flops, and regions for the register stages
 # between far ends. Chains are stitched after the first global placement;
 # the partitions' chains pass through their own ports.
@@ -57,9 +60,11 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.55
 export POST_RESIZE_TCL = $(TOP_SCRIPTS)/top_repair_place.tcl
-# Detailed placement treats every region as a fence, so repair and resize
-# cells join the region that they stand in, or their neighbours' one
-export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/group_buffers.tcl
+# Before detailed placement the revision ties move beside their loads. Then,
+# since detailed placement treats every region as a fence, repair and resize
+# cells (and the ties) join the region that they stand in, or their
+# neighbours' one.
+export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_detail_place.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree, routing and the final stages

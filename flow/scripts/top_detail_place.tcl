@@ -1,0 +1,3 @@
+# Hooks of the top before detailed placement
+source [file join [file dirname [info script]] revision_place.tcl]
+source [file join [file dirname [info script]] group_buffers.tcl]
