@@ -71,11 +71,17 @@ routed: layout
 	    --out build/signoff/$$level.routed || exit 1; \
 	done
 
-# Own checks on the placed layouts
+# Own checks on the placed layouts, and the revision ties of the final top
 checks: layout
 	python3 scripts/check_floorplan.py build/krg_partition/3_place.def
 	python3 scripts/slvt_share.py build/krg_partition/3_place.def
 	python3 scripts/slvt_share.py build/krg_top/3_place.def
+	$(MAKE) revision-check
+
+# Revision field ties of the top's final layout
+.PHONY: revision-check
+revision-check:
+	python3 scripts/revision_check.py build/krg_top/6_final.def
 
 ci: lint test-model bench coverage mutants layout early checks equiv routed
 

@@ -122,6 +122,15 @@ command = "python3 scripts/slvt_share.py build/krg_top/3_place.def"
 says = "FAIL: SLVT share"
 needs = ["build/krg_top/3_place.def"]
 
+# Bit 0's high tie, its idle twin, moved 50 um east in the final
+# DEF: the check allows 3 um between a bit's ties and 10 um to the load
+[[fault]]
+name = "revision_tie_moved"
+build = '''python3 -c "import re; p='build/krg_top/6_final.def'; s=open(p).read(); s=re.sub(r'(u_revision\.u_tie_high \S+ \+ PLACED \( )(\d+)', lambda m: m.group(1) + str(int(m.group(2)) + 50000), s, count=1); open(p, 'w').write(s)"'''
+command = "python3 scripts/revision_check.py build/krg_top/6_final.def"
+says = "revision check: FAIL"
+needs = ["build/krg_top/6_final.def"]
+
 # One M9 strap left out of the package team's strap plan: the plan must no
 # longer match the built grid
 [[fault]]
