@@ -43,14 +43,20 @@ defines=()
 if [ "$cores" != 4 ]; then
   defines=(-DKRG_CORES="$cores")
 fi
-cells=${KRG_CELL_MODELS:-$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
+# The clock gate and the revision field's tie cells come from the kit
+kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
+cells=${KRG_CELL_MODELS:-"$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v $kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"}
 if [ -f tb/macros/ICGx1_ASAP7_75t_R.sv ]; then
   cells=""
 fi
+cell_libraries=()
+for file in $cells; do
+  cell_libraries+=(-v "$file")
+done
 
 [ "$four_state" = 1 ] || verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps -j "$parallel" \
   --top-module krg_top_tb -Irtl "${defines[@]}" -Mdir "$work/obj" -o krg_top_tb \
-  tb/macros/*.sv "${rtl[@]}" "${bench[@]}" ${cells:+-v "$cells"} > "$work/logs/build.log" 2>&1 \
+  tb/macros/*.sv "${rtl[@]}" "${bench[@]}" "${cell_libraries[@]}" > "$work/logs/build.log" 2>&1 \
   || { tail -40 "$work/logs/build.log"; exit 1; }
 [ "$build_only" = 1 ] && exit 0
 
