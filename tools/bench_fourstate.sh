@@ -20,10 +20,16 @@ fi
 if [ -n "${KRG_RANDOM_START:-}" ]; then
   options+=(--two-state=random:"$KRG_RANDOM_START" --two-state-module krg_top)
 fi
-cells=${KRG_CELL_MODELS:-$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v}
+# The clock gate and the revision field's tie cells come from the kit
+kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
+cells=${KRG_CELL_MODELS:-"$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v $kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"}
 if [ -f tb/macros/ICGx1_ASAP7_75t_R.sv ]; then
   cells=""
 fi
+cell_libraries=()
+for file in $cells; do
+  cell_libraries+=(-v "$file")
+done
 
-poppy sim "${options[@]}" tb/macros/*.sv "${rtl[@]}" "${bench[@]}" ${cells:+-v "$cells"} \
+poppy sim "${options[@]}" tb/macros/*.sv "${rtl[@]}" "${bench[@]}" "${cell_libraries[@]}" \
   +test="$test" "$@" +period_ns="$period" > "$log" 2>&1
