@@ -468,8 +468,11 @@ only when a beat is accepted: the output register takes the skid entry or
 the partition's offer, and the skid entry takes the offer whenever it is
 empty and the lane is stalled. A load without a beat is never seen, since
 the valid register stays low, and ``beat_valid``, which leaves a partition
-late in the cycle, then reaches two control registers instead of 281 data
-enables.
+late in the cycle, then reaches three control registers instead of 281 data
+enables. The third is ``beat_ready``'s own register. It loads the value that
+``~skid_valid_q & rst_n`` will have in the next cycle, and takes its reset
+from the synchronizer output, a cycle ahead of the east strip's reset
+register, so no gate stands between a register and the partition's pin.
 
 Sender credits
 --------------
@@ -717,6 +720,23 @@ own and are reached earlier by the insertion delay of their views, so that
 their registers and the top's are clocked together. ``axi_clk``'s tree is
 delayed at its root to meet ``core_clk``'s registers.
 
+Revision field
+~~~~~~~~~~~~~~
+
+The ID register's low byte is the revision field. Bits [3:0] give the base
+layer revision and bits [7:4] the metal revision, so this release reads 0x02
+(base 2, metal 0) and release 1.0 read 0x01. Each bit is a
+``krg_revision_bit`` with a tie-high and a tie-low cell, of which one drives
+the read multiplexer and the other's output is left open. Both cells and
+their nets are dont_touch from synthesis to the final layout, and each pair
+stands beside the read-path cell that it drives (within 3 um of each other
+and 10 um of that cell, held by ``scripts/revision_check.py``).
+
+A metal-only change flips a bit by moving its load from the live tie to the
+twin. For example, the first metal revision of base 2 reads 0x12: bit 4's
+load moves from ``u_axi_slave.g_revision[4].u_revision.u_tie_low`` to
+``u_tie_high`` beside it, a short rewire on the lower metal layers.
+
 Power grid
 ----------
 
@@ -916,3 +936,12 @@ flat timing, checks run 3): the row stages beside each partition for the
 dispatch bus, the ready bits and the squeeze counts (``BUSY_CYCLES`` 9 to 11,
 latency 41 to 42 cycles), the seed table's write registers, and
 ``noc_ready``'s own flops in the distributor.
+
+Changed again after release 1.0, for two reasons. Release 1.0 could take no
+metal-only change, since its ID was a constant that synthesis folded into the
+read logic, so the ID register's low byte is now a revision field of tie
+cells (Revision field, above). And the top's worst setup path of release 1.0
+(top run 58, +2.2 ps at SS, ``runs/top_14_signoff.rst``) ran from
+``core_reset_east_q`` through the gate that formed ``beat_ready`` to
+``u_partition0/beat_ready``, so each lane's ``beat_ready`` now comes from a
+register of its own with the same cycle behaviour.

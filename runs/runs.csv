@@ -58,3 +58,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 56,top,final,-0.9,-1.2,,,,,23439,partition pins cut at the via stacks; M8 fill straps; placement moved; routed ECO at 0 ps of setup margin misses at two NoC inputs
 57,top,final,-0.7,-0.7,7.8,,,,23439,routed ECO keeps 3 ps of setup; the squeeze count path to the sequencer misses
 58,top,final,2.2,0.0,7.7,0,0,6274,23439,routed ECO repairs to 10 ps; whole sign-off PASS (31 checks); IR 1.53%/1.49%
+59,top,final,7.3,0.0,6.6,,0,,23486,revision field of 16 tie cells; beat_ready from its own register; sign-off slack only (bench awaits the new ID)

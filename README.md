@@ -27,7 +27,10 @@ with every planted fault caught and every own check passing
 `4a4df08`, for setup misses that layout could not fix: a register stage per
 partition row for the dispatch bus, ready bits and squeeze counts, seed table
 write registers beside the SRAM and `noc_ready` from flops of its own
-(*Duvetyn-KRG specification*, RTL freeze; design review R27 to R29).
+(*Duvetyn-KRG specification*, RTL freeze; design review R27 to R29). After
+release 1.0 the ID register got a metal-programmable revision field (now
+0x4B524702) and each lane's `beat_ready` a register of its own (top run 59,
+`runs/top_15_revision.rst`). The figures below are still release 1.0's.
 
 ## Targets
 
