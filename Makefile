@@ -21,7 +21,8 @@ include flow/checks.mk
 include flow/power.mk
 
 RTL_FILES := $(TOP_RTL)
-CELL_MODELS := tests/unit/ICGx1_ASAP7_75t_R.sv
+CELL_MODELS := tests/unit/ICGx1_ASAP7_75t_R.sv tests/unit/TIEHIx1_ASAP7_75t_R.sv \
+  tests/unit/TIELOx1_ASAP7_75t_R.sv
 MACRO_MODELS := $(wildcard tb/macros/*.sv)
 
 # RTL checks
@@ -77,11 +78,17 @@ routed: layout
 	    --out build/signoff/$$level.routed || exit 1; \
 	done
 
-# Own checks on the placed layouts
+# Own checks on the placed layouts, and the revision ties of the final top
 checks: layout
 	python3 scripts/check_floorplan.py build/krg_partition/3_place.def
 	python3 scripts/slvt_share.py build/krg_partition/3_place.def
 	python3 scripts/slvt_share.py build/krg_top/3_place.def
+	$(MAKE) revision-check
+
+# Revision field ties of the top's final layout
+.PHONY: revision-check
+revision-check:
+	python3 scripts/revision_check.py build/krg_top/6_final.def
 
 ci: lint test-model bench coverage mutants layout early checks equiv routed
 
