@@ -238,7 +238,11 @@ are handled at a time; a write completes when its response transfers.
    * - 0x000
      - ID
      - RO
-     - 0x4B524701.
+     - Bits [31:8] read 0x4B5247 and bits [7:0] hold the revision, with
+       the base-layer revision in [3:0] and the metal revision in [7:4].
+       This release reads 0x4B524702 (base 2, metal 0), and release 1.0
+       read 0x4B524701. A metal-only change can rewrite every bit of the
+       revision.
    * - 0x004
      - CONFIG
      - RO

@@ -25,7 +25,10 @@ module krg_top_tb;
   localparam bit [11:0] PRIME_VALID = 12'h038;
   localparam bit [11:0] SEED_STAGE = 12'h040;
   localparam bit [11:0] PRIME = 12'h100;
-  localparam bit [31:0] ID_VALUE = 32'h4B52_4701;
+  // Revision field of ID: base layers 2, metal 0 (release 1.0 read 0x4B524701)
+  localparam bit [3:0] BASE_REVISION = 4'd2;
+  localparam bit [3:0] METAL_REVISION = 4'd0;
+  localparam bit [31:0] ID_VALUE = {24'h4B_5247, METAL_REVISION, BASE_REVISION};
 
   localparam int WATCHDOG_CYCLES = 5000;
   localparam int RUN_LIMIT_CYCLES = 400_000;
@@ -1592,6 +1595,9 @@ module krg_top_tb;
   task automatic read_config();
     bit [31:0] value;
     axi_read(ID, value);
+    if (value[3:0] != BASE_REVISION || value[7:4] != METAL_REVISION)
+      $error("ID %h: base-layer revision %0d and metal revision %0d, expected %0d and %0d",
+             value, value[3:0], value[7:4], BASE_REVISION, METAL_REVISION);
     axi_read(CONFIG, value);
     cores = value[3:0];
     region = region_rows(cores);
