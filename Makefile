@@ -4,7 +4,7 @@ SHELL := /bin/bash
 LEVELS := krg_partition krg_top
 SIGNOFF_JOBS ?= 6
 
-.PHONY: all ci lint unit model test-model bench mutants coverage layout early routed checks signoff handoff
+.PHONY: all ci lint unit model test-model ready-proof bench mutants coverage layout early routed checks signoff handoff
 
 all: layout
 
@@ -34,6 +34,12 @@ model:
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
+
+# Output stage against release 1.0's, every output in every cycle after reset
+ready-proof:
+	mkdir -p build/formal
+	sby -f -d build/formal/ready tests/formal/krg_ready.sby
+	grep -q '^PASS' build/formal/ready/status
 
 # Sign-off command: bench, mutants and coverage by level, each in its own folder
 bench:
@@ -77,7 +83,7 @@ checks: layout
 	python3 scripts/slvt_share.py build/krg_partition/3_place.def
 	python3 scripts/slvt_share.py build/krg_top/3_place.def
 
-ci: lint test-model bench coverage mutants layout early checks equiv routed
+ci: lint test-model ready-proof bench coverage mutants layout early checks equiv routed
 
 # Every level from a clean checkout to GDS, the hand-off views that sign-off
 # holds equal to the committed ones, every check, then the own scripts.

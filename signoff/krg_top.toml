@@ -188,3 +188,11 @@ build = "sed -i '/-max .*\\[get_ports {noc_data\\[0\\]}\\]$/s/^set_input_delay 3
 command = "make handoff-sdc-check-krg_top_func"
 says = "compare_sdc: FAIL"
 needs = ["build/handoff/sdc/krg_top_func.sdc", "build/handoff/netlist/krg_top.v", "build/handoff/spef/krg_top_SS.spef", "build/handoff/spef/krg_top_TT.spef", "build/handoff/spef/krg_top_FF.spef", "build/krg_partition/abstract/krg_partition_slow.lib", "build/krg_partition/abstract/krg_partition_typ.lib", "build/krg_partition/abstract/krg_partition_fast.lib"]
+
+# beat_ready's register without the synchronizer's reset term: the proof
+# against release 1.0's output stage must fail in the first cycle of reset
+[[fault]]
+name = "ready_reset_dropped"
+patch = "tests/faults/ready_reset_dropped.patch"
+command = "make ready-proof"
+says = "failed assertion krg_ready_miter.ready_equal"
