@@ -485,13 +485,13 @@ module krg_axi_seed_tb;
     while (!axi_rvalid) begin
       @(negedge axi_clk);
     end
-    check(axi_rdata == 32'h4B52_4701 && axi_rresp == OKAY, "ID after reset");
+    check(axi_rdata == 32'h4B52_4702 && axi_rresp == OKAY, "ID after reset");
     @(negedge axi_clk);
     axi_rready = 1'b0;
     axi_idle(4);
 
     $display("%0t fixed registers and decode", $time);
-    read_expect(12'h000, 32'h4B52_4701, OKAY);
+    read_expect(12'h000, 32'h4B52_4702, OKAY);
     read_expect(12'h004, {16'h0, 8'(krg_pkg::REGION_ROWS), 4'd4, 4'(krg_pkg::CORES)}, OKAY);
     read_expect(12'h008, 32'h0, OKAY);
     read_expect(12'h00C, 32'h0, OKAY);
@@ -512,7 +512,7 @@ module krg_axi_seed_tb;
     write_expect(12'h103, 32'h7, SLVERR);
     read_expect(12'h100, 32'h0, OKAY);
     write_expect(12'h000, 32'h1234_5678, OKAY);
-    read_expect(12'h000, 32'h4B52_4701, OKAY);
+    read_expect(12'h000, 32'h4B52_4702, OKAY);
     read_value(12'h018, data);
     check(data != 0, "PERMUTATIONS reads the core counter");
 
