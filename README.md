@@ -80,7 +80,8 @@ Every figure names the run that made it; the table of runs is
 ## Building and testing
 
 The project needs the ASAP7 kit and OpenROAD-flow-scripts in `$FLOW_HOME`,
-Verilator, Python 3 with pytest, the machine's synthesis, layout and
+Verilator, Python 3 with pytest, Yosys with read_slang and SymbiYosys
+with Yices (the ready proof), the machine's synthesis, layout and
 simulation tools (see `tools/README.rst`), and the installed sign-off command
 `signoff`, which is the project's sign-off. Only its SIGNOFF PASS counts as
 signed off.
@@ -89,7 +90,9 @@ The test command, which CI runs on a clean checkout:
 
     make ci
 
-It lints the RTL, tests the reference model, runs both levels' testbenches,
+It lints the RTL, tests the reference model, proves the top's output stage
+equal to release 1.0's from reset on (`make ready-proof`, see
+`tb/README.rst`), runs both levels' testbenches,
 coverage and mutants through `signoff run --only lock,design,bench`, `--only
 coverage` and `--only mutants`, takes both levels at full size through detailed routing (the top
 also through its routed ECO stage), runs `signoff run --early` on each placed
