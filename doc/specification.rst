@@ -944,4 +944,6 @@ cells (Revision field, above). And the top's worst setup path of release 1.0
 (top run 58, +2.2 ps at SS, ``runs/top_14_signoff.rst``) ran from
 ``core_reset_east_q`` through the gate that formed ``beat_ready`` to
 ``u_partition0/beat_ready``, so each lane's ``beat_ready`` now comes from a
-register of its own with the same cycle behaviour.
+register of its own with the same cycle behaviour. ``make ready-proof``
+proves the output stage equal to release 1.0's on every output from reset on
+(``tb/README.rst``, Ready proof).
