@@ -209,5 +209,6 @@ says = "failed assertion krg_ready_miter.ready_equal"
 # The revision field set back to release 1.0's base layers: the bench's own
 # check of the field must stop the latency run
 [[fault]]
+name = "revision_release1"
 patch = "tests/faults/revision_release1.patch"
 fails = "bench:run/test=latency"
