@@ -20,6 +20,7 @@ proc scan_stitch {chains} {
   set flops {}
   foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} { continue }
+    if {[string match spare_* [$inst getName]]} { continue }
     lassign [$inst getLocation] x y
     lappend flops [list $x $y $inst]
   }

@@ -7,6 +7,7 @@ proc scan_swap_master {block old_master new_master scan_en} {
   foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $old_master} { continue }
     set name [$inst getName]
+    if {[string match spare_* $name]} { continue }
     set connections {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -45,8 +46,9 @@ proc scan_swap {} {
   }
   utl::info FLW 903 "scan swap: $total flops"
 
-  # Flops that have no scan twin must not remain
+  # Flops that have no scan twin must not remain; spare flops stay plain
   foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { continue }
     set master [[$inst getMaster] getName]
     if {[regexp {^(DFF|DHL|DLL)} $master]} {
       utl::error FLW 904 "[$inst getName] ($master) has no scan twin"

@@ -148,6 +148,9 @@ foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set port [clock_port [[$inst findITerm CLK] getNet]]
   if {$port ni {core_clk axi_clk}} {
     utl::error FLW 961 "[$inst getName] is clocked from '$port', not core_clk or axi_clk"
