@@ -59,7 +59,7 @@ top_CLOCK_GATE_EXCEPT := u_sequencer.target_q*
 FLOORPLAN_SCRIPTS := flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl flow/scripts/pdn_via_widths.tcl \
   flow/scripts/regions.tcl flow/scripts/write_def.tcl
 PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/port_buffers.tcl flow/scripts/port_ties.tcl \
-  flow/scripts/group_buffers.tcl flow/scripts/repair_place.tcl
+  flow/scripts/group_buffers.tcl flow/scripts/repair_place.tcl flow/scripts/spare_cells.tcl
 
 FORCE:
 .PHONY: FORCE

@@ -50,7 +50,7 @@ $(TOP_ABSTRACT)/krg_partition.lef: $(PARTITION_RESULTS)/$(ABSTRACT_SOURCE).odb
 TOP_FLOORPLAN_SCRIPTS := flow/scripts/top_plan.py flow/scripts/top_pins.tcl \
   flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl flow/scripts/top_grid_check.tcl \
   flow/scripts/top_floorplan.tcl
-TOP_PLACE_SCRIPTS := flow/scripts/top_scan_stitch.tcl flow/scripts/top_repair_place.tcl
+TOP_PLACE_SCRIPTS := flow/scripts/top_scan_stitch.tcl flow/scripts/top_repair_place.tcl flow/scripts/top_detail_place.tcl
 $(TOP_LAYOUT)/stamps/floorplan: FLOORPLAN_SCRIPTS += $(TOP_FLOORPLAN_SCRIPTS)
 $(TOP_LAYOUT)/stamps/place: PLACE_SCRIPTS += $(TOP_PLACE_SCRIPTS)
 

@@ -62,6 +62,16 @@ export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
 export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_SL
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/repair_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(PARTITION_FLOW)/detail_place.tcl
+
+# Spare cells for metal-only fixes, 67 clusters of 13 (1% of the placed
+# cells), each within 25 um of every register. A fix inside the partition
+# stays within that reach, a few fF of wire, so x1 gates and a BUFx2 drive it.
+export SPARE_CELLS = $(addsuffix _ASAP7_75t_R,NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 \
+  AOI22x1 OAI22x1 XOR2x1 BUFx2 DFFHQNx1 TIEHIx1 TIELOx1)
+export SPARE_CLUSTERS = 67
+export SPARE_RADIUS = 25
+export SPARE_MARGIN = 3
+export SPARE_BIN = 4
 export SCAN_CHAINS = 8
 
 # Repair at both corners

@@ -59,7 +59,23 @@ export PLACE_DENSITY = 0.55
 export POST_RESIZE_TCL = $(TOP_SCRIPTS)/top_repair_place.tcl
 # Detailed placement treats every region as a fence, so repair and resize
 # cells join the region that they stand in, or their neighbours' one
-export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/group_buffers.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_detail_place.tcl
+
+# Spare cells for metal-only fixes, 31 clusters of 13 (1% of the placed
+# cells), each within 40 um of every register. A fix at the top can cross a
+# strip from one partition's pins to another's, so the gates are x2, the
+# buffer BUFx4 and the XOR XOR2x2; AOI22 and OAI22 come no larger than x1.
+# Clusters keep 12 um clear of the channel mouths, whose gcells overflowed
+# in earlier runs.
+export SPARE_CELLS = $(addsuffix _ASAP7_75t_R,NAND2x2 NAND2x2 NOR2x2 NOR2x2 INVx2 INVx2 \
+  AOI22x1 OAI22x1 XOR2x2 BUFx4 DFFHQNx1 TIEHIx1 TIELOx1)
+export SPARE_CLUSTERS = 31
+export SPARE_RADIUS = 40
+export SPARE_MARGIN = 4
+export SPARE_BIN = 4
+export SPARE_CHANNEL_MASTER = krg_partition
+export SPARE_CHANNEL_MAX = 12
+export SPARE_MOUTH = 12
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree, routing and the final stages
