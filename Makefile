@@ -75,6 +75,7 @@ checks: layout
 	python3 scripts/check_floorplan.py build/krg_partition/3_place.def
 	python3 scripts/slvt_share.py build/krg_partition/3_place.def
 	python3 scripts/slvt_share.py build/krg_top/3_place.def
+	$(MAKE) spare-check
 
 ci: lint test-model bench coverage mutants layout early checks equiv routed
 

@@ -152,3 +152,40 @@ partition-flat-timing: $(PARTITION_FLAT_TABLES)
 flat-timing: $(PARTITION_FLAT_TABLES) $(TOP_FLAT_TABLES)
 	python3 scripts/flat_timing_report.py --flat $(TOP_FLAT_TABLES) --alone $(PARTITION_FLAT_TABLES) \
 	  --own $(PARTITION_OWN) $(TOP_OWN) --clocks $(TOP_FLAT_CLOCKS) --out $(TOP_FLAT)/summary.tsv
+
+# Spare cells of each level's final layout: reach from every register, ties
+# and placement; the figures go to runs/spares_LEVEL.txt
+SPARE_RADIUS_krg_partition := 25
+SPARE_RADIUS_krg_top := 40
+
+.PHONY: spare-check-krg_partition spare-check-krg_top spare-check spare-table
+define spare_check_rule
+spare-check-$(1):
+	python3 scripts/spare_check.py $(1) build/$(1)/6_final.def --radius $$(SPARE_RADIUS_$(1)) \
+	  --out runs/spares_$(1).txt
+endef
+$(foreach level,krg_partition krg_top,$(eval $(call spare_check_rule,$(level))))
+
+spare-check: spare-check-krg_partition spare-check-krg_top
+
+# The clusters by region for the integration notes, from the placed DEFs,
+# which still hold the regions
+spare-table:
+	python3 scripts/spare_table.py build/krg_partition/3_place.def build/krg_top/3_place.def \
+	  --out doc/spare_clusters.rst
+
+# Pictures of the spares on each final layout, under runs/
+SPARE_IMAGE_LEFS_krg_partition = $(ORFS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(ORFS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ORFS_PLATFORM)/lef/fakeregfile_128x64.lef
+SPARE_IMAGE_LEFS_krg_top = $(TOP_IMAGE_LEFS)
+SPARE_IMAGE_RESOLUTION_krg_partition := 0.25
+SPARE_IMAGE_RESOLUTION_krg_top := 0.6
+
+.PHONY: spare-images
+runs/spares_%.png: build/%/6_final.def flow/scripts/spare_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(SPARE_IMAGE_LEFS_$*)" IMAGE_DEF=$< IMAGE_PNG=$@ \
+	  IMAGE_RESOLUTION=$(SPARE_IMAGE_RESOLUTION_$*) openroad -exit -no_init flow/scripts/spare_image.tcl \
+	  > build/$*/spare_image.log 2>&1
+
+spare-images: runs/spares_krg_partition.png runs/spares_krg_top.png

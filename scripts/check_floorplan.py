@@ -3,7 +3,8 @@
 
 Checks: core utilization overall and per region, every region member inside
 its region, macro orientation and keep-out, pin sides and layers, the top
-routing layer of the flow settings, and the scan chains once they are stitched.
+routing layer of the flow settings, the scan chains once they are stitched,
+and the spare cells, which must touch no net but their own cluster's ties.
 """
 
 import argparse
@@ -227,8 +228,22 @@ def main():
     # Routing layers of the flow
     check(settings.get("MAX_ROUTING_LAYER") == "M6", f"MAX_ROUTING_LAYER {settings.get('MAX_ROUTING_LAYER')} is M6")
 
+    # Spare cells: pins on spare_cNNN_lo or spare_cNNN_hi of their own cluster
+    spares = {n for n in design["components"] if unescape(n).startswith("spare_")}
+    strays = []
+    for net, connections in design["nets"]:
+        for instance, pin in connections:
+            if instance not in spares:
+                continue
+            cluster = re.match(r"spare_(c\d+)_", unescape(instance))
+            if not cluster or unescape(net) not in (f"spare_{cluster.group(1)}_lo", f"spare_{cluster.group(1)}_hi"):
+                strays.append(f"{unescape(instance)}/{pin} on {unescape(net)}")
+    check(len(spares) > 0, f"{len(spares)} spare cells")
+    check(not strays, f"spare cells on their own cluster's tie nets only ({len(strays)} not: {strays[:4]})")
+
     # Scan chains, when stitched: scan_in[i] to scan_out[i] through SI and QN
-    flops = {n for n, (m, p) in design["components"].items() if m.startswith("SDF")}
+    flops = {n for n, (m, p) in design["components"].items()
+             if m.startswith("SDF") and not unescape(n).startswith("spare_")}
     si_on = {}
     qn_net = {}
     out_on = {}

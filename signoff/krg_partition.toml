@@ -85,6 +85,24 @@ command = "make partition-equiv"
 says = "FAIL"
 needs = ["build/krg_partition/orfs/results/asap7/krg_partition/base/6_final.v", "build/krg_partition/synth/krg_partition.v"]
 
+# A spare flop's D moved onto a scan chain net: the floorplan check wants
+# spares on their own cluster's tie nets only
+[[fault]]
+name = "spare_in_chain"
+build = "python3 tests/faults/spare_in_chain.py build/krg_partition/3_place.def"
+command = "python3 scripts/check_floorplan.py build/krg_partition/3_place.def"
+says = "FAIL  spare cells on their own cluster's tie nets only"
+needs = ["build/krg_partition/3_place.def"]
+
+# The spare clusters within 30 um of the first one deleted: the spare check
+# must find registers out of reach
+[[fault]]
+name = "spare_cluster_gone"
+build = "python3 tests/faults/spare_cluster_gone.py build/krg_partition/6_final.def 30"
+command = "make spare-check-krg_partition"
+says = "spare check: FAIL"
+needs = ["build/krg_partition/6_final.def"]
+
 # Views that the chip reads, committed under views/ by make handoff-views
 [[rebuilt]]
 committed = "views/lef/krg_partition.lef"

@@ -141,6 +141,15 @@ command = "make ir-combine IR_WORK=build/ir/combine"
 says = "ir combine: FAIL: over 3.0%: VDD"
 needs = ["build/ir/krg_top/VDD.voltage.csv", "build/ir/krg_top/VSS.voltage.csv", "build/ir/krg_partition/VDD.voltage.csv", "build/ir/krg_partition/VSS.voltage.csv", "build/krg_top/6_final.def", "build/krg_partition/abstract/krg_partition.lef"]
 
+# The spare clusters within 45 um of the first one deleted: the spare check
+# must find top registers out of reach
+[[fault]]
+name = "spare_cluster_gone"
+build = "python3 tests/faults/spare_cluster_gone.py build/krg_top/6_final.def 45"
+command = "make spare-check-krg_top"
+says = "spare check: FAIL"
+needs = ["build/krg_top/6_final.def"]
+
 # One AND gate of the final netlist made an OR: equivalence must fail
 [[fault]]
 name = "equiv_gate_swapped"
