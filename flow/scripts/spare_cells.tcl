@@ -40,7 +40,8 @@ foreach row [$block getRows] {
 }
 
 # Keep-out boxes: channel mouths between the partitions, where the strips'
-# wires turn into the narrow channels
+# wires turn into the narrow channels. The channels' middle stays open, since
+# some registers stand there.
 set keepouts {}
 if {[info exists ::env(SPARE_CHANNEL_MASTER)]} {
   set mouth [expr {$::env(SPARE_MOUTH) * $dbu}]
@@ -54,8 +55,12 @@ if {[info exists ::env(SPARE_CHANNEL_MASTER)]} {
       set gap [expr {[$upper yMin] - [$lower yMax]}]
       if {$gap <= 0 || $gap > $channel_max} { continue }
       if {[$upper xMax] <= [$lower xMin] || [$upper xMin] >= [$lower xMax]} { continue }
-      lappend keepouts [list [expr {min([$lower xMin], [$upper xMin]) - $mouth}] [expr {[$lower yMax] - $mouth / 2}] \
-        [expr {max([$lower xMax], [$upper xMax]) + $mouth}] [expr {[$upper yMin] + $mouth / 2}]]
+      set y0 [expr {[$lower yMax] - $mouth / 2}]
+      set y1 [expr {[$upper yMin] + $mouth / 2}]
+      set west [expr {max([$lower xMin], [$upper xMin])}]
+      set east [expr {min([$lower xMax], [$upper xMax])}]
+      lappend keepouts [list [expr {$west - $mouth}] $y0 [expr {$west + $mouth}] $y1] \
+        [list [expr {$east - $mouth}] $y0 [expr {$east + $mouth}] $y1]
     }
   }
   utl::info FLW 802 "spare keep-outs at channel mouths: [llength $keepouts]"
@@ -115,13 +120,36 @@ foreach region [$block getRegions] {
   }
 }
 
-# Registers, binned
+# Registers, binned. Global placement leaves a few over the macros, and
+# detailed placement will move them to the nearest macro edge, so they count
+# from there.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} { lappend macros [$inst getBBox] }
+}
 set registers {}
+set moved 0
 foreach inst [$block getInsts] {
   if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { continue }
   if {[string match spare_* [$inst getName]]} { continue }
   set box [$inst getBBox]
-  lappend registers [list [$box xCenter] [$box yCenter]]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  foreach macro $macros {
+    set left [expr {$x - [$macro xMin]}]
+    set right [expr {[$macro xMax] - $x}]
+    set below [expr {$y - [$macro yMin]}]
+    set above [expr {[$macro yMax] - $y}]
+    if {min($left, $right, $below, $above) <= 0} { continue }
+    set nearest [expr {min($left, $right, $below, $above)}]
+    if {$nearest == $left} { set x [expr {[$macro xMin] - $bin / 2}] } \
+    elseif {$nearest == $right} { set x [expr {[$macro xMax] + $bin / 2}] } \
+    elseif {$nearest == $below} { set y [expr {[$macro yMin] - $bin / 2}] } \
+    else { set y [expr {[$macro yMax] + $bin / 2}] }
+    incr moved
+    break
+  }
+  lappend registers [list $x $y]
 }
 set columns [expr {([$core xMax] - $core_x0) / $bin + 1}]
 set bin_rows [expr {([$core yMax] - $core_y0) / $bin + 1}]
@@ -130,7 +158,7 @@ foreach register $registers {
   lassign $register x y
   dict incr counts "[expr {($x - $core_x0) / $bin}],[expr {($y - $core_y0) / $bin}]"
 }
-utl::info FLW 803 "registers for the spare cover: [llength $registers] in [dict size $counts] bins"
+utl::info FLW 803 "registers for the spare cover: [llength $registers] in [dict size $counts] bins, $moved taken from over a macro to its edge"
 
 # Candidate centres: bin centres on a row and off every obstacle
 proc on_free_row {x y} {
