@@ -174,18 +174,19 @@ spare-table:
 	python3 scripts/spare_table.py build/krg_partition/3_place.def build/krg_top/3_place.def \
 	  --out doc/spare_clusters.rst
 
-# Pictures of the spares on each final layout, under runs/
-SPARE_IMAGE_LEFS_krg_partition = $(ORFS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,R L SL,$(ORFS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+# Pictures of the spares on each final layout, under runs/, drawn from the
+# DEF: the layout tool's own picture can't pick out instances by name without
+# its window
+SPARE_MAP_LEFS_krg_partition = $(foreach vt,R L SL,$(ORFS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ORFS_PLATFORM)/lef/fakeregfile_128x64.lef
-SPARE_IMAGE_LEFS_krg_top = $(TOP_IMAGE_LEFS)
-SPARE_IMAGE_RESOLUTION_krg_partition := 0.25
-SPARE_IMAGE_RESOLUTION_krg_top := 0.6
+SPARE_MAP_LEFS_krg_top = $(foreach vt,R L SL,$(ORFS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(TOP_VIEWS)/krg_partition.lef $(ORFS_PLATFORM)/lef/fakeram7_64x256.lef $(ORFS_PLATFORM)/lef/fakeram7_128x64.lef
+SPARE_MAP_SCALE_krg_partition := 0.25
+SPARE_MAP_SCALE_krg_top := 0.75
 
 .PHONY: spare-images
-runs/spares_%.png: build/%/6_final.def flow/scripts/spare_image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(SPARE_IMAGE_LEFS_$*)" IMAGE_DEF=$< IMAGE_PNG=$@ \
-	  IMAGE_RESOLUTION=$(SPARE_IMAGE_RESOLUTION_$*) openroad -exit -no_init flow/scripts/spare_image.tcl \
-	  > build/$*/spare_image.log 2>&1
+runs/spares_%.png: build/%/6_final.def scripts/spare_map.py
+	python3 scripts/spare_map.py $< $@ --lef $(SPARE_MAP_LEFS_$*) --radius $(SPARE_RADIUS_$*) \
+	  --um-per-px $(SPARE_MAP_SCALE_$*) --title "$*: spare clusters (red), $(SPARE_RADIUS_$*) um reach (yellow)"
 
 spare-images: runs/spares_krg_partition.png runs/spares_krg_top.png
