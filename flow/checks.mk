@@ -172,7 +172,7 @@ spare-check: spare-check-krg_partition spare-check-krg_top
 # which still hold the regions
 spare-table:
 	python3 scripts/spare_table.py build/krg_partition/3_place.def build/krg_top/3_place.def \
-	  --out doc/spare_clusters.rst
+	  --lef $(TOP_VIEWS)/krg_partition.lef --out doc/spare_clusters.rst
 
 # Pictures of the spares on each final layout, under runs/, drawn from the
 # DEF: the layout tool's own picture can't pick out instances by name without
