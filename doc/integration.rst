@@ -697,6 +697,29 @@ levels equal to the ones just built (``[[rebuilt]]``), against the copies in
 ``views/``. After the layout changes, run ``make handoff handoff-views`` and
 commit ``views/``.
 
+Spare cells
+-----------
+
+Each level carries clusters of spare cells for a metal-only fix (see the
+specification for what a cluster holds and how far it may be from a
+register). Every spare instance and net is named ``spare_cNNN_*``, where
+``NNN`` is the cluster, so the pattern ``spare_*`` finds them all. For
+example, cluster 12 holds ``spare_c012_nand2_0`` and ``spare_c012_nand2_1``,
+and its tie nets are ``spare_c012_lo`` and ``spare_c012_hi``. The cells are
+FIXED and dont_touch, and so are the tie nets.
+
+A fix takes the cells it needs from the nearest cluster. Their inputs are
+moved from the tie net onto the fix's nets, and the outputs are connected,
+so only the metal and vias change. A cluster's TIELO must stay on the inputs
+that the fix leaves unused.
+
+``make spare-check`` checks both final layouts and writes its figures to
+``runs/spares_krg_partition.txt`` and ``runs/spares_krg_top.txt``. The
+clusters by region are below, as ``make spare-table`` writes them from the
+placed layouts.
+
+.. include:: spare_clusters.rst
+
 Open items
 ----------
 

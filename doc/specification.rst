@@ -643,6 +643,32 @@ starting utilization a partition is a 3:2 rectangle of 201 x 134 um,
 partition column is then 4 x 134 + 3 x 10 = 566 um tall, and the die is
 239.4 x 625.9 um, 0.150 mm2.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a late fix can be made in metal alone.
+They are grouped in clusters of 13 RVT cells, which is enough for a small
+fix: two NAND2, two NOR2, two inverters, one AOI22, one OAI22, one XOR2, one
+buffer, one DFFHQNx1 (the plain flop of synthesis, not its scan twin), one
+TIEHI and one TIELO. About 1% of each level's placed cells are spares. The
+partition has about 87,500 placed cells, so it gets 67 clusters (871 cells).
+The top has about 39,500, so it gets 31 clusters (403 cells).
+
+Every register must have a cluster within 25 um in the partition and within
+40 um in the top, measured centre to centre. The top's wires are longer,
+which is also why its gates are x2 and its buffer is a BUFx4, where the
+partition takes x1 gates and a BUFx2. The AOI22 and OAI22 are x1 at both
+levels, since the library has nothing larger. The clusters of the top keep
+12 um clear of the partitions' west and east edges, and 6 um above and below
+each channel. Those channel mouths are where the strips' wires turn into the
+10 um channels, and their gcells overflowed in earlier runs.
+
+Every spare input is tied low through its cluster's TIELO, and every spare
+output stays open. A low clock and data hold the flop still, and every gate
+then has a static output. The TIEHI drives a net of its own with no load
+until a fix needs a constant high. The spare flop's clock pin is on the tie
+net too, so the clock tree gains no sink.
+
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
