@@ -106,7 +106,9 @@ just built.
 
 Other targets: `make model` (protocol models, outside CI), `make unit`,
 `make layout`, `make scan-sim` and `make flat-timing` (own checks on the final
-netlists), `make signoff` (every level from a clean checkout to GDS, every
+netlists), `make spare-check` (the spare cells of both final layouts, with
+`make spare-table` and `make spare-images` for the integration notes and
+`runs/`), `make signoff` (every level from a clean checkout to GDS, every
 check of the sign-off command, then the own checks). `make signoff` runs the
 top's ir check alone ahead of its whole run and copies both levels' drop
 tables under `build/ir` (`make ir-tables`), where `make ir-combine` and the
@@ -120,7 +122,7 @@ The sign-off command `signoff` is the project's sign-off and is used as
 installed. Its checks are not repeated here. The project's own scripts cover
 what it does not: the scan shift simulation through every chain, the
 four-state reset simulation (`scripts/run_bench.sh -f`), flat timing across the
-levels, the floorplan and SLVT checks, equivalence of each final netlist
+levels, the floorplan, SLVT and spare checks, equivalence of each final netlist
 with the RTL, the package strap plan check and the IR combination of both
 levels' drops. Each of these is shown failing on a planted fault in the
 level's sign-off configuration (`[[fault]]`).
