@@ -728,6 +728,9 @@ table of targets. ``signoff/pending`` lists what sign-off leaves open, with
 figure and cause, and it is empty since top run 58. These items are still
 open for integration:
 
+* With the spare clusters in place, the top misses setup at sign-off by
+  3.4 ps on the seed table's write data, a path of hold buffers behind the
+  SRAM's late clock (``runs/spares_01_clusters.rst``).
 * The memories' power and timing rest on the figures taken as given (SRAM
   power and timing).
 * Sign-off's DRC of the top is sampled. On top run 58 it covered 303 of the

@@ -58,3 +58,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 56,top,final,-0.9,-1.2,,,,,23439,partition pins cut at the via stacks; M8 fill straps; placement moved; routed ECO at 0 ps of setup margin misses at two NoC inputs
 57,top,final,-0.7,-0.7,7.8,,,,23439,routed ECO keeps 3 ps of setup; the squeeze count path to the sequencer misses
 58,top,final,2.2,0.0,7.7,0,0,6274,23439,routed ECO repairs to 10 ps; whole sign-off PASS (31 checks); IR 1.53%/1.49%
+13,partition,final,21.2,0.0,7.3,5,0,,79197,67 spare clusters (871 cells) within 18.0 um of every register; sign-off slack passes
+59,top,final,-3.4,-6.3,9.5,23,0,,23445,31 spare clusters (403 cells) within 30.5 um of every register; sign-off setup misses at the seed table's write data
