@@ -84,12 +84,14 @@ routed: layout
 	    --out build/signoff/$$level.routed || exit 1; \
 	done
 
-# Own checks on the placed layouts, and the revision ties of the final top
+# Own checks on the placed layouts, and the revision ties and spares of the
+# final layouts
 checks: layout
 	python3 scripts/check_floorplan.py build/krg_partition/3_place.def
 	python3 scripts/slvt_share.py build/krg_partition/3_place.def
 	python3 scripts/slvt_share.py build/krg_top/3_place.def
 	$(MAKE) revision-check
+	$(MAKE) spare-check
 
 # Revision field ties of the top's final layout
 .PHONY: revision-check
