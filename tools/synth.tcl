@@ -26,13 +26,6 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Both ties of every revision bit stay. The idle one drives nothing and
-# would be swept, and the live one would be folded into a constant.
-set revision_ties [get_cells -quiet *.u_revision.u_tie_*]
-if {[llength $revision_ties] > 0} {
-  set_dont_touch $revision_ties
-}
-
 # Each slot stays a module, so that its cells carry its path for the regions
 if {$::env(SYNTH_KEEP_MODULES) ne ""} {
   set_keep_hierarchy {*}$::env(SYNTH_KEEP_MODULES)
@@ -51,6 +44,14 @@ if {[info exists ::env(SYNTH_CLOCK_GATE_EXCEPT)] && $::env(SYNTH_CLOCK_GATE_EXCE
 }
 set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) {*}$gate_except \
   -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS)
+
+# Both ties of every revision bit stay. The idle one drives nothing and
+# would be swept, and the live one would be folded into a constant.
+# The query links the design, so it comes after the hierarchy settings.
+set revision_ties [get_cells -quiet *.u_revision.u_tie_*]
+if {[llength $revision_ties] > 0} {
+  set_dont_touch $revision_ties
+}
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
