@@ -299,3 +299,64 @@ from the routed top's sign-off and flat timing.
        them on sign-off's netlists and parasitics.
      - ``make flat-timing FLAT_FROM=signoff`` on run 58 (+1.6 ps setup,
        +6.9 ps hold), and a planted budget fault in the top's configuration.
+   * - R33
+     - The plan for spares let the scan scripts see them. A spare flop
+       placed before the scan swap becomes a scan flop, and the stitch,
+       which takes every scan flop, puts it on a chain. A later fix that
+       uses it would then cut that chain.
+     - Medium
+     - Spares are placed after the swap and the stitch, as plain
+       DFFHQNx1. The swap, both stitches and the floorplan check's scan
+       count skip ``spare_*`` by name, and the floorplan check fails a spare
+       with a pin on any net but its cluster's ties.
+     - The partition's planted fault ``spare_in_chain`` (a spare flop on a
+       chain net, caught by the floorplan check), and ``make spare-check``
+       on both final layouts.
+   * - R34
+     - The plan let a spare stand as a pending row in ``signoff/pending``.
+       The release bars fail on any open item, including one whose reason
+       starts with 'tool:', so a release with such a row cannot pass.
+     - Medium
+     - Spares are a fact of the design and take no pending row. The
+       sign-off command's ``structure``, ``equiv``, ``rtl`` and ``gatesim``
+       judge the final netlists with the spares in, and needed no entry for
+       them.
+     - ``signoff/pending`` stays empty; both levels' whole runs and the
+       release run (``doc/release.rst``, release 1.1).
+   * - R35
+     - The top's worst setup path of release 1.0 (+2.2 ps at SS) ran from
+       the east strip's one reset register through the gate that formed
+       each ``beat_ready``. That margin is below the layout's movement from
+       run to run, and fixed clusters and the flops' tie nets move it.
+     - Medium
+     - Each lane's ``beat_ready`` comes from a register of its own beside
+       the partition's pin, loaded from the synchronizer a cycle ahead,
+       with the same cycle behaviour. No repair margin was added.
+     - ``make ready-proof`` (the output stage proved equal to release 1.0's
+       on every output from reset on) and its planted fault. In top run 61
+       sign-off reads +88 to +152 ps of setup at the four ``beat_ready``
+       pins (SS).
+   * - R36
+     - Nothing held the base layers of the released layout equal from one
+       build to the next, so a later metal-only change could not be judged
+       against the base that was taped out.
+     - Medium
+     - A digest of each level's final layout (every instance with its
+       master, place and orientation, fill, taps and spares included) is
+       committed in ``views/base`` and named in ``[[rebuilt]]``. The
+       layout's thread counts are fixed in the Makefile, because the placer
+       and router repeat a run exactly only at the same count.
+     - The ``rebuilt`` check of both levels' whole runs and of the clean
+       checkout run.
+   * - R37
+     - The revision field's tie cells were left to the layout flow, whose
+       floorplan sweeps a tie with no load and replaces every tie that is
+       not dont_touch by one beside each load. The field would then no
+       longer be a pair that a metal change can switch.
+     - Medium
+     - Synthesis keeps both ties of each bit. ``revision_ties.tcl`` sets
+       them and their nets dont_touch before the floorplan's sweep, and
+       ``revision_place.tcl`` puts each pair beside its load.
+     - ``make revision-check`` on the top's final layout (each pair within
+       3 um, each live tie within 10 um of its load, 0x02 read from the
+       connections) and its planted fault ``revision_tie_moved``.

@@ -49,26 +49,42 @@ Levels and sizes
    * - Level
      - Instances
      - Planned cells
+     - After synthesis
+     - As placed
      - Macros
    * - ``krg_partition``
      - ``u_partition0`` to ``u_partition3``
      - 70,000 each
+     - 79,195 each
+     - 88,387 each
      - Two ``fakeregfile_128x64`` (the window)
    * - ``krg_top`` (own logic)
      - one
      - 30,000
+     - 23,486
+     - 40,186
      - ``fakeram7_64x256`` (seed table), ``fakeram7_128x64`` (job queue)
    * - Block
      -
      - 310,000
+     - 340,266
+     - 393,734
      - 10
 
-The first synthesis at full size gave 79,197 cells for a partition and about
-23,200 for the top's own logic, 340,000 in all with the four partitions. Three
-cores a partition would come nearer 310,000 cells, but twelve cores squeeze only
-21,000 candidates per 1,000 cycles against the 28,000 required. We therefore
-keep ``CORES`` at 4, since a four-core partition fits the sign-off machine's
-capacity of about 110,000 synthesized cells per level (design review, R19).
+The plan sized the block at about 310,000 cells. That figure was an
+estimate made before the RTL, and the block as built is larger, so the
+sizes above are the measured ones. A partition synthesizes to 79,195 cells
+and the top's own logic to 23,486, 340,266 in all with the four partitions.
+Placement adds buffers at the ports, repair buffers, tie cells for constant
+outputs and the spare cells (871 in a partition, 403 in the top), so the
+placed block holds 393,734 cells, as counted by ``scripts/slvt_share.py`` on
+the placed layouts (partition run 13, top run 61). The clock tree and the
+hold buffers of the routed ECO come on top of that. Three cores a partition would come nearer
+310,000 cells, but twelve cores squeeze only 21,000 candidates per 1,000
+cycles against the 28,000 required. We therefore keep ``CORES`` at 4, since
+a four-core partition fits the sign-off machine's capacity of about 110,000
+synthesized cells per level (design review, R19). Nothing was added to the
+design or taken from its function to come nearer the plan.
 
 ``CORES`` is a parameter of ``krg_partition`` with the default
 ``krg_pkg::CORES``, which is 4 unless the macro ``KRG_CORES`` is defined (the
@@ -133,6 +149,9 @@ in the first cycle of reset and accept a transfer that is then lost.
 and a reset register, stand beside the pin and both load from the
 synchronizer, in step with the strip registers, so ``noc_ready`` falls and
 rises in the same cycles as the rest of the core domain.
+Inside the block, each partition's ``beat_ready`` is a single register
+that loads from the synchronizer a cycle ahead instead, so it too drops in
+the first cycle of reset, with no gate between the register and the pin.
 
 ``core_rst_n`` alone empties the core domain. Jobs queued or in flight are
 dropped, numbering restarts at job 0, every region's credits return to its
@@ -646,32 +665,6 @@ starting utilization a partition is a 3:2 rectangle of 201 x 134 um,
 partition column is then 4 x 134 + 3 x 10 = 566 um tall, and the die is
 239.4 x 625.9 um, 0.150 mm2.
 
-Spare cells
-~~~~~~~~~~~
-
-Both levels carry spare cells, so that a late fix can be made in metal alone.
-They are grouped in clusters of 13 RVT cells, which is enough for a small
-fix: two NAND2, two NOR2, two inverters, one AOI22, one OAI22, one XOR2, one
-buffer, one DFFHQNx1 (the plain flop of synthesis, not its scan twin), one
-TIEHI and one TIELO. About 1% of each level's placed cells are spares. The
-partition has about 87,500 placed cells, so it gets 67 clusters (871 cells).
-The top has about 39,500, so it gets 31 clusters (403 cells).
-
-Every register must have a cluster within 25 um in the partition and within
-40 um in the top, measured centre to centre. The top's wires are longer,
-which is also why its gates are x2 and its buffer is a BUFx4, where the
-partition takes x1 gates and a BUFx2. The AOI22 and OAI22 are x1 at both
-levels, since the library has nothing larger. The clusters of the top keep
-12 um clear of the partitions' west and east edges, and 6 um above and below
-each channel. Those channel mouths are where the strips' wires turn into the
-10 um channels, and their gcells overflowed in earlier runs.
-
-Every spare input is tied low through its cluster's TIELO, and every spare
-output stays open. A low clock and data hold the flop still, and every gate
-then has a static output. The TIEHI drives a net of its own with no load
-until a fix needs a constant high. The spare flop's clock pin is on the tie
-net too, so the clock tree gains no sink.
-
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
@@ -793,6 +786,104 @@ drop is judged with the four partitions' current at their pins. The analysis
 draws a hardened block's current at the centre of each pin shape, so the
 pins are cut where the current enters, at the via stacks (top run 58: 1.53%
 VDD and 1.49% VSS against 1.8%).
+
+Spare cells and ECO
+-------------------
+
+Both levels carry spare cells, so that a fix found after tape-out can be made
+in the metal and via layers alone. The spares are grouped in clusters of 13
+RVT cells, chosen for the fixes that this design would need: a status or
+enable term (two NAND2, two NOR2), an inversion (two inverters), a mux leg
+(one AOI22 and one OAI22), a parity or compare bit (one XOR2), a buffer to
+fix a slope on a long wire, one DFFHQNx1 for a counter or register bit (the
+plain flop of synthesis, not its scan twin), and one TIEHI and one TIELO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Every register within
+     - Gates, buffer
+   * - ``krg_partition``
+     - 67
+     - 871
+     - 25 um
+     - x1, BUFx2
+   * - ``krg_top``
+     - 31
+     - 403
+     - 40 um
+     - x2, BUFx4
+
+That is about 1% of each level's placed cells. The top's wires are longer,
+since a fix there can cross a strip from one partition's pins to another's,
+so its gates are x2 and its buffer a BUFx4. The AOI22 and OAI22 are x1 at
+both levels, because the library has nothing larger. Distances are measured
+from a register to the nearest cluster, centre to centre.
+
+The spares enter in the layout, not the RTL. ``flow/scripts/spare_cells.tcl``
+runs just before detailed placement, after the scan swap and the stitch. It
+takes the registers' places from global placement and picks the cluster
+centres by a greedy cover, each centre reaching the most registers not yet
+within the distance. In the top this puts the clusters along the strips,
+beside the AXI registers, the prime table, the sequencer and the job queue,
+the distributor, the output stage and the west strip's row stages. The top's
+clusters keep 12 um clear of the partitions' west and east edges, and 6 um
+above and below each channel, because those channel mouths are where the
+strips' wires turn into the 10 um channels, and their gcells overflowed in
+top runs 37 to 50. Each cluster's cells are placed on free sites of one or
+two rows, FIXED, and set dont_touch with their tie nets, so that repair, the
+clock tree, routing and the routed ECO leave them alone. We chose the layout
+over an RTL wrapper because a spare serves no function until a fix uses it.
+Synthesis would sweep it or scan would take it, the bench and the mutants
+would see a module that does nothing, and only placement knows where the
+registers end up.
+
+Every spare input is tied low through its cluster's TIELO, and every spare
+output stays open. A low clock and data hold the flop still, and every gate
+then has a static output. The TIEHI drives a net of its own with no load
+until a fix needs a constant high. The spare flop's clock pin is on the tie
+net too, so the clock tree gains no sink and the timing sees an idle clock
+pin. Every spare instance and net is named ``spare_cNNN_*`` after its
+cluster, so the pattern ``spare_*`` finds them all. The scan swap, both
+stitches and the floorplan check's scan count skip that pattern, and the
+floorplan check fails a spare that has a pin on any net other than its
+cluster's tie nets, which is how a spare on a scan chain would show.
+
+A metal-only fix works on the final database as follows:
+
+* It takes the cells it needs from the nearest cluster (the table in the
+  *Duvetyn-KRG integration notes*, Spare cells). It moves their inputs from
+  the TIELO net onto the fix's nets and connects their outputs. Inputs that
+  the fix leaves unused stay on the TIELO.
+* A spare flop's clock pin moves from the tie net to the leaf net of the
+  nearest clock tree buffer, and sign-off then times the new sink. The
+  DFFHQNx1 has no reset pin. Like every register of the design it is reset
+  synchronously, through a spare NOR2 or AOI22 that clears its D input from
+  the strip's reset register.
+* Only the signal wires and vias change: M2 to M6 and V1 to V5 in the
+  partition, M2 to M7 and V1 to V6 in the top. Every cell, with its M1 pins
+  and everything below, and the power grid (the M1 and M2 rails and every
+  strap) stay as they are. The digest of each level's base layers in
+  ``views/base`` covers every instance with its master, place and
+  orientation, and a later release proves against it that nothing moved.
+
+The spares cost a fix some test coverage. A spare flop is not on a scan
+chain, so once a fix uses it, scan can neither load nor observe it. The
+faults of the fix's own gates that lie between that flop and a scan flop are
+then tested only through the function, and the flop's own stuck-at faults
+not at all. For a fix of a few gates and one flop that is a few dozen
+faults, well under 0.01% of a partition's.
+
+``make spare-check`` judges both final layouts (``scripts/spare_check.py``).
+It gives the count and area of the spares, the largest distance from a
+register to the nearest cluster and to the nearest spare flop, and any
+register beyond the level's distance, writes them to
+``runs/spares_krg_partition.txt`` and ``runs/spares_krg_top.txt``, and fails
+on any register out of reach, a spare input on a net other than its ties, a
+connected spare output or a spare that is not FIXED.
 
 Risks
 -----
