@@ -9,6 +9,15 @@ builds the NoC sender and the MAC receiver around it. Ports and registers are
 described in *Duvetyn-KRG interface*, and the derivation of the port budgets
 in *Duvetyn-KRG specification*, Timing.
 
+Release 1.1 added spare cells and the revision field's ties. Every pin stays
+in its region of its edge, but the pin placer orders the pins within a
+region after global placement, so many pins moved along their edge. The top's
+abstract in ``views/lef/krg_top.lef`` (top run 61) gives release 1.1's pin
+shapes. The pin positions, clock arrivals, scan chains and power figures
+below were measured on release 1.0's top run 58 and have not been measured
+again, except where a section names top run 61. Spare cells are described at
+the end.
+
 Pin map by edge
 ---------------
 
@@ -728,9 +737,11 @@ table of targets. ``signoff/pending`` lists what sign-off leaves open, with
 figure and cause, and it is empty since top run 58. These items are still
 open for integration:
 
-* With the spare clusters in place, the top misses setup at sign-off by
-  3.4 ps on the seed table's write data, a path of hold buffers behind the
-  SRAM's late clock (``runs/spares_01_clusters.rst``).
+* The top's setup margin is small: +2.9 ps at SS in top run 61, on a NoC
+  input whose hold buffers for the fast corner cost it at the slow one. A
+  first build with the spares and without ``beat_ready``'s own registers
+  missed by 3.4 ps on the seed table's write data
+  (``runs/spares_01_clusters.rst``).
 * The memories' power and timing rest on the figures taken as given (SRAM
   power and timing).
 * Sign-off's DRC of the top is sampled. On top run 58 it covered 303 of the

@@ -1,17 +1,112 @@
-Duvetyn-KRG release 1.0
-========================
+Duvetyn-KRG releases
+====================
 
-Release 1.0 is the state of the repository at the commit that carries these
-notes. It holds the RTL, constraints, layout scripts and sign-off
-configuration of both levels, from which ``make layout`` rebuilds the routed
-databases and ``make handoff`` the views that chip integration takes.
+Each release is the state of the repository at the commit named below. It
+holds the RTL, constraints, layout scripts and sign-off configuration of both
+levels, from which ``make layout`` rebuilds the routed databases and
+``make handoff`` the views that chip integration takes.
+
+Release 1.1
+-----------
+
+Release 1.1 prepares the block for metal-only fixes. Nothing else in its
+function changes. Its sign-off runs are on commit ``7d951b3``; the later
+commits change only documents and run records.
+
+* Spare cell clusters at both levels: 67 of 13 cells in each partition (871
+  cells) and 31 in the top (403 cells), every register within 25 um and
+  40 um of a cluster (*Duvetyn-KRG specification*, Spare cells and ECO; the
+  clusters by region are in the *Duvetyn-KRG integration notes*, Spare
+  cells).
+* A revision field in the ID register's low byte, one tie pair per bit, so
+  a metal change can rewrite it. It reads 0x02 (base layers 2, metal 0), so
+  the ID reads 0x4B524702; release 1.0 read 0x4B524701.
+* Each partition's ``beat_ready`` from a register of its own beside the pin.
+  Release 1.0's worst setup path (+2.2 ps at SS) ran through the gate that
+  formed it. ``make ready-proof`` proves the output stage equal to release
+  1.0's on every output from reset on.
+* A digest of each level's base layers under ``views/base``, held equal by
+  ``[[rebuilt]]``, and the layout's thread counts fixed in the Makefile, so
+  that every rebuild proves that it gives the released base.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Whole run with ``--record`` (project build)
+     - ``make signoff SIGNOFF_FLAGS=--release`` (clean checkout of ``7d951b3``)
+   * - ``krg_partition``
+     - SIGNOFF PASS, partition run 14, 30 checks
+       (``runs/partition_12_signoff.rst``)
+     - RELPART
+   * - ``krg_top``
+     - TOPWHOLE
+     - RELTOP
+
+Margins against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Partition setup and hold
+     - +25.2 ps, +6.9 ps
+     - +21.2 ps, +7.3 ps
+   * - Top setup and hold
+     - +2.2 ps, +7.7 ps
+     - +2.9 ps, +10.7 ps
+   * - Flat timing, setup and hold
+     - +1.6 ps, +6.9 ps
+     - FLAT
+   * - Static drop, partition
+     - 0.51%
+     - 0.48%
+   * - Static drop, top (VDD, VSS)
+     - 1.53%, 1.49%
+     - TOPIR
+   * - Both drops added at 1.25 times the workload (VDD, VSS)
+     - 1.91%, 1.86%
+     - IRCOMB
+   * - Utilization, partition (placed) and top (final)
+     - 60.0%, 78.5%
+     - 60.4%, 78.7%
+   * - Outline, partition and top
+     - 26,934 um2, 149,921 um2
+     - 26,934 um2, 149,921 um2 (goals 27,000 and 150,000)
+   * - Power at the workload, block
+     - 540.1 mW
+     - 538.6 mW
+
+The top's worst setup path is now a NoC input (``noc_data[341]`` to
+``u_distributor.data_q[341]``), whose hold buffers for the fast corner cost
+it at the slow one. The four ``beat_ready`` pins have +88 to +152 ps.
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+The same as in release 1.0 (below): DRC is sampled, LVS extracts no device,
+and the memories' figures are taken as given. The top's setup margin is
+still small (+2.9 ps). The four-state reset simulation runs by hand and has
+no planted fault.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``3baf501``. Its sign-off runs are on commit
+``c2db74e``; the commits between change only records and documents.
 
 Both levels are signed off. Each passed a whole run with ``--record`` in
 the project's build, and one ``make signoff SIGNOFF_FLAGS=--release`` from a
 clean checkout passed the release bars at both levels and every own check.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +136,7 @@ failed two of the top's faults because ``make signoff`` did not yet write
 two files that they read (``runs/release_02.rst``).
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The partition: function (bench, coverage 99.7% of lines and 98.6% of
 branches, mutants 93% and 90%), equivalence, crossings, timing at SS, TT and
@@ -59,7 +154,7 @@ equal to the committed ones. Both levels' drops added at 1.25 times the
 workload are 1.91% and 1.86% against 3% (``runs/power_03_ir125.rst``).
 
 What is not covered
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 * DRC is sampled: 303 of the top's 1,512 windows. The two rules that a
   sampled run once missed were fixed in the scripts that draw every
@@ -74,7 +169,7 @@ What is not covered
   in flat timing on sign-off's parasitics.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` writes them to ``build/handoff`` (the table in the
 *Duvetyn-KRG integration notes*, Hand-off views): GDS of both levels with

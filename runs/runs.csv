@@ -61,3 +61,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 59,top,final,7.3,0.0,6.6,,0,,23486,revision field of 16 tie cells; beat_ready from its own register; sign-off slack only (bench awaits the new ID)
 13,partition,final,21.2,0.0,7.3,5,0,,79197,67 spare clusters (871 cells) within 18.0 um of every register; sign-off slack passes
 60,top,final,-3.4,-6.3,9.5,23,0,,23445,31 spare clusters (403 cells) within 30.5 um of every register; sign-off setup misses at the seed table's write data
+14,partition,final,21.2,0.0,7.3,,0,15837,79195,whole sign-off PASS (30 checks) with 67 spare clusters; IR 0.48%; record renewed

@@ -9,60 +9,72 @@ with the matching beat of the key's stored half, which arrives from the NoC.
 The block is four identical hardened partitions of four cores each under a top
 level, built for ASAP7 at 1.5 GHz.
 
-![Top level after routing (top run 58): four partitions in a column, the west strip with the clock entry, the SRAMs in the north strip, M9 straps across the die](runs/top_final.png)
+![Top level after routing (top run 61): four partitions in a column, the west strip with the clock entry, the SRAMs in the north strip, M9 straps across the die](runs/top_final.png)
 
-Both levels are **signed off**. The partition's whole run of the sign-off
-command gave SIGNOFF PASS (partition run 11, commit `da83f39`, and run 12 on
-the same layout after its abstract's supply pins were cut at the top's via
-stacks), and so did its run with the release bars (`runs/release_01.rst`).
-The top's whole run gave SIGNOFF PASS with 31 checks (top run 58, commit
-`31a3c3d`), with the four partitions as hardened blocks that draw their own
-run's power (`runs/top_14_signoff.rst`). `signoff/pending` is empty. Both
-levels also passed the release bars (`signoff run --release`) in one
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `c2db74e`,
-with every planted fault caught and every own check passing
-(`runs/release_03.rst`, release notes in `doc/release.rst`).
+The current release is **1.1** (`doc/release.rst`). It adds spare cell
+clusters at both levels and a metal-programmable revision field in the ID
+register, so that the next fix can change only the metal and via layers,
+and gives each partition's `beat_ready` a register of its own. The
+partition's whole sign-off run gave SIGNOFF PASS (partition run 14,
+`runs/partition_12_signoff.rst`), and so did the top's (top run 61,
+`runs/top_16_signoff.rst`), with the four partitions as hardened blocks that
+draw their own run's power. `signoff/pending` is empty. Release 1.0 (commit
+`3baf501`, no spares) is described in the same notes.
 
-**RTL**: the RTL was frozen at commit `c84ca01` and changed once since, at
-`4a4df08`, for setup misses that layout could not fix: a register stage per
-partition row for the dispatch bus, ready bits and squeeze counts, seed table
-write registers beside the SRAM and `noc_ready` from flops of its own
-(*Duvetyn-KRG specification*, RTL freeze; design review R27 to R29). After
-release 1.0 the ID register got a metal-programmable revision field (now
-0x4B524702) and each lane's `beat_ready` a register of its own (top run 59,
-`runs/top_15_revision.rst`). The figures below are still release 1.0's.
+**RTL**: the RTL was frozen at commit `c84ca01` and changed twice since: at
+`4a4df08`, for setup misses that layout could not fix (row stages, seed table
+write registers, `noc_ready`'s own flops; design review R27 to R29), and
+after release 1.0 for the revision field (ID now 0x4B524702) and
+`beat_ready`'s own registers (`runs/top_15_revision.rst`, design review R35
+and R37). `make ready-proof` proves the new output stage equal to release
+1.0's on every output.
+
+**Open**: DRC is sampled (a share of the windows each run), LVS traces metal
+to pins without device extraction because the kit has no LVS deck, and the
+memories' power and timing are the figures taken as given, so the drop and
+power figures are estimates. The top's setup margin is small (+2.9 ps).
 
 ## Targets
 
-Partition figures come from its whole sign-off runs (partition runs 11 and
-12, one layout, `runs/partition_10_signoff.rst`); top figures from its whole
-sign-off run (top run 58, `runs/top_14_signoff.rst`, layout of commit
-`2e42024`) and the own clock report of the same layout; bench figures from
-the same top run.
+Figures of the partition come from its whole sign-off run 14, those of the
+top from its whole run 61 (layout of commit `7d951b3`), and the bench
+figures from the same top run.
 
 | Target | Specification | Partition | Top |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 20 ps uncertainty (666.67 ps) | slack >= 0 | +25.2 ps | +2.2 ps |
-| Hold, every corner and mode (8 ps uncertainty) | slack >= 0 | +6.9 ps | +7.7 ps |
-| Port registers near the mean clock arrival (5% of the period) | <= 33.3 ps | 23.0 ps | 23.1 ps (SS, the worst corner) |
-| Clock-pin slew, every corner | <= 60 ps | 43.8 ps at TT | 52.5 ps at SS, 34.7 ps at TT |
-| Static IR drop at the workload, partitions' current included at the top | partition 0.6%, top 1.8% | 0.51% | 1.53% VDD, 1.49% VSS |
-| Both levels' drops added at 1.25 times the workload (`make ir-combine`) | <= 3% | | 1.91% VDD, 1.86% VSS (`runs/power_03_ir125.rst`) |
+| Setup at SS, 5% OCV, 20 ps uncertainty (`core_clk` 666.67 ps) | slack >= 0 | +21.2 ps | +2.9 ps |
+| Hold, every corner and mode (8 ps uncertainty) | slack >= 0 | +7.3 ps | +10.7 ps |
+| `axi_clk` at 750 MHz (1,333 ps), timed with `core_clk` in the func mode at SS, TT and FF | slack >= 0 | | within the setup and hold figures above |
+| Scan shift at 100 MHz (`scan_clk` 10 ns), timed in the shift mode at SS, TT and FF | slack >= 0 | +5.5 ns setup | +5.2 ns setup |
+| Port registers near the mean clock arrival (5% of the period) | <= 33.3 ps | 22.2 ps | TOPPORT |
+| Clock-pin slew, every corner | <= 60 ps | 44.1 ps at TT | TOPSLEW |
+| Static IR drop at the workload, partitions' current included at the top | partition 0.6%, top 1.8% | 0.48% | TOPIR |
+| Both levels' drops added at 1.25 times the workload (`make ir-combine`) | <= 3% | | IRCOMB |
 | Router violations | 0 | 0 | 0 |
-| DRC (sampled windows) | 0 | 0 | 0 (303 of 1,512 windows) |
+| DRC (sampled windows) | 0 | 0 | 0 (TOPDRC) |
 | LVS | clean | pass | pass |
-| Outline | partition <= 27,000 um2, top <= 150,000 um2 | 26,934 um2 | 149,921 um2 |
-| Cells after synthesis | planned 140,000 and 60,000 (1.5x allowed) | 79,195 | 23,439 |
-| SLVT share (placed, `scripts/slvt_share.py`) | <= 28% of cells | 6.3% | 2.1% |
+| Outline | partition <= 27,000 um2, top <= 150,000 um2 | 26,934 um2, 201 x 134 um (3:2) | 149,921 um2 |
+| Partition core at 58% starting utilization; placed utilization (`scripts/check_floorplan.py`) | 3:2, 58% | 60.4% placed | |
+| Channels between partitions | <= 10 um | | 10 um (144 um row pitch, 134 um partitions) |
+| Routing layers | partition M2 to M6, top to M7, power on M8 and M9 | M2 to M6 | M2 to M7, straps on M8 and M9 |
+| Cells after synthesis (planned 70,000 a partition, 30,000 for the top) | size check: 1.5 times the locked count | 79,195 | 23,486 |
+| Cells as placed (`scripts/slvt_share.py`), spares included | | 88,387 | 40,186 |
+| Block, four partitions and the top (planned 310,000) | | | 340,266 after synthesis, 393,734 as placed, 10 macros |
+| Spare cells (`make spare-check`) | about 1% of the cells, every register within 25 um (partition) or 40 um (top) | 871 in 67 clusters, 18.0 um | 403 in 31 clusters, 26.6 um |
+| SLVT share (placed, `scripts/slvt_share.py`) | <= 28% of cells | 6.3% | 1.9% |
 | Candidates per 1,000 cycles (workload) | >= 28,000 | 7,000 (four cores) | 28,000 |
+| Coefficients per 1,000 cycles at the lowest-acceptance prime | recorded (the MAC array needs about 14,000) | | 13,980 |
 | Job to first beat | <= 44 cycles | | 42 |
-| Power at the workload (TT) | estimate 250 mW for the block | 126.5 mW | 540.1 mW for the block |
+| Power at the workload (TT) | estimate 250 mW for the block | 126.1 mW | 538.6 mW for the block |
 | Coverage (lines, branches) | >= 90% | 99.7%, 98.6% | 99.6%, 99.0% |
 | Mutants caught (all, control) | >= 85%, 70% | 93%, 90% | 90%, 95% (survivors in `tb/README.rst`) |
-| Own checks on the final netlists | pass | equivalence, scan shift (8 chains) pass | equivalence, scan shift (36 chains) and flat timing on sign-off's netlists and parasitics (worst setup +1.6 ps, hold +6.9 ps) pass |
+| Own checks on the final netlists | pass | OWNPART | OWNTOP |
 
 Every figure names the run that made it; the table of runs is
-`runs/runs.csv` and the sign-off figures are in `runs/signoff.csv`.
+`runs/runs.csv` and the sign-off figures are in `runs/signoff.csv`. The
+planned 310,000 cells were an estimate made before the RTL. The block as
+built is larger, with `CORES` at 4, the only value that meets the
+throughput (*Duvetyn-KRG specification*, Levels and sizes).
 
 ## Layout of the repository
 
@@ -77,7 +89,9 @@ Every figure names the run that made it; the table of runs is
 | `flow/` | Floorplan, power grid, pins, scan, clock and placement scripts (OpenROAD commands, ORFS variables) |
 | `tools/` | Everything that names the synthesis, layout and simulation tools, with their versions |
 | `signoff/` | Sign-off configuration of each level, the specification's locked limits, pending items |
-| `scripts/` | Own checks: floorplan and scan targets, SLVT share, bench runners |
+| `scripts/` | Own checks: floorplan and scan targets, SLVT share, spare cells, revision field, base digest, bench runners |
+| `tests/` | Unit benches, the ready proof (`tests/formal/`), planted faults, bench cases |
+| `views/` | Committed hand-off views and base-layer digests, held equal by sign-off |
 | `runs/` | Table of runs and a record of each run that decided something |
 
 ## Building and testing
@@ -112,7 +126,8 @@ just built.
 
 Other targets: `make model` (protocol models, outside CI), `make unit`,
 `make layout`, `make scan-sim` and `make flat-timing` (own checks on the final
-netlists), `make spare-check` (the spare cells of both final layouts, with
+netlists), `make revision-check` (the revision field's tie pairs in the top's
+final layout), `make spare-check` (the spare cells of both final layouts, with
 `make spare-table` and `make spare-images` for the integration notes and
 `runs/`), `make signoff` (every level from a clean checkout to GDS, every
 check of the sign-off command, then the own checks). `make signoff` runs the
@@ -128,7 +143,10 @@ The sign-off command `signoff` is the project's sign-off and is used as
 installed. Its checks are not repeated here. The project's own scripts cover
 what it does not: the scan shift simulation through every chain, the
 four-state reset simulation (`scripts/run_bench.sh -f`), flat timing across the
-levels, the floorplan, SLVT and spare checks, equivalence of each final netlist
+levels, the floorplan, SLVT, spare and revision field checks, the proof that
+the output stage behaves as release 1.0's, equivalence of each final netlist
 with the RTL, the package strap plan check and the IR combination of both
-levels' drops. Each of these is shown failing on a planted fault in the
-level's sign-off configuration (`[[fault]]`).
+levels' drops. Each of these but the four-state run is shown failing on a
+planted fault in the level's sign-off configuration (`[[fault]]`). The
+four-state run has no planted fault yet, and it runs by hand, outside CI and
+`make signoff`.
