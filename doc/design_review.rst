@@ -7,7 +7,8 @@ works. Bench runs are named as in *Duvetyn-KRG specification*, Verification
 plan. Every bench run named here passes in the sign-off command's bench check
 at both levels, and both protocol models run without error. The top's port
 skew (R14), its sign-off timing (R17) and its static drop (R31) are judged
-in the top's whole sign-off run, which passes on top run 58. R22 to R26 came
+in the top's whole sign-off run, which passes on top run 58 (release 1.0)
+and top run 61 (release 1.1). R22 to R26 came
 from the routed top's sign-off and flat timing.
 
 .. list-table::

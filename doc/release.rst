@@ -11,7 +11,10 @@ Release 1.1
 
 Release 1.1 prepares the block for metal-only fixes. Nothing else in its
 function changes. Its sign-off runs are on commit ``7d951b3``; the later
-commits change only documents and run records.
+commits change only documents, run records and the pending list. It is a
+candidate, not released: one own check, flat timing across the levels,
+fails (below), and the clean checkout run had not finished when these notes
+were written.
 
 * Spare cell clusters at both levels: 67 of 13 cells in each partition (871
   cells) and 31 in the top (403 cells), every register within 25 um and
@@ -41,10 +44,11 @@ Verdicts
    * - ``krg_partition``
      - SIGNOFF PASS, partition run 14, 30 checks
        (``runs/partition_12_signoff.rst``)
-     - RELPART
+     - SIGNOFF PASS with the release bars, 30 checks, its six planted
+       faults caught, record 19 of 19 within the bar
    * - ``krg_top``
-     - TOPWHOLE
-     - RELTOP
+     - SIGNOFF PASS, top run 61, 31 checks (``runs/top_16_signoff.rst``)
+     - not finished when these notes were written
 
 Margins against release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -63,16 +67,16 @@ Margins against release 1.0
      - +2.9 ps, +10.7 ps
    * - Flat timing, setup and hold
      - +1.6 ps, +6.9 ps
-     - FLAT
+     - +1.0 ps, -4.2 ps (shift mode, FF, ``axi_rresp[1]``)
    * - Static drop, partition
      - 0.51%
      - 0.48%
    * - Static drop, top (VDD, VSS)
      - 1.53%, 1.49%
-     - TOPIR
+     - 1.53%, 1.49%
    * - Both drops added at 1.25 times the workload (VDD, VSS)
      - 1.91%, 1.86%
-     - IRCOMB
+     - 1.91%, 1.87%
    * - Utilization, partition (placed) and top (final)
      - 60.0%, 78.5%
      - 60.4%, 78.7%
@@ -87,11 +91,20 @@ The top's worst setup path is now a NoC input (``noc_data[341]`` to
 ``u_distributor.data_q[341]``), whose hold buffers for the fast corner cost
 it at the slow one. The four ``beat_ready`` pins have +88 to +152 ps.
 
-What is not covered
-~~~~~~~~~~~~~~~~~~~
+What fails and what is not covered
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The same as in release 1.0 (below): DRC is sampled, LVS extracts no device,
-and the memories' figures are taken as given. The top's setup margin is
+Flat timing across the levels, on sign-off's netlists and parasitics,
+misses hold by 4.2 ps at the output ``axi_rresp[1]`` in shift mode at FF
+(``runs/checks_05_release11.rst``). The constraints written for the chip
+count every ``scan_clk`` output budget from one register whose clock arrives
+25 ps after the mean at FF, where sign-off counts from the mean and reads
++41.4 ps. The miss stands in ``signoff/pending``. Equivalence, scan shift,
+the IR combination and the floorplan, SLVT, revision field and spare checks
+pass.
+
+The rest is as in release 1.0 (below): DRC is sampled, LVS extracts no
+device, and the memories' figures are taken as given. The top's setup margin is
 still small (+2.9 ps). The four-state reset simulation runs by hand and has
 no planted fault.
 

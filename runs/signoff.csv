@@ -30,5 +30,5 @@ krg_top,period_ns,0.66667
 krg_top,power_mw,538.585
 krg_top,setup_slack_ns,0.002938
 krg_top,synth_cells,23480
-krg_top,timed_endpoints,53344
+krg_top,timed_endpoints,53364
 krg_top,wire_length_um,602513

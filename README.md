@@ -11,15 +11,18 @@ level, built for ASAP7 at 1.5 GHz.
 
 ![Top level after routing (top run 61): four partitions in a column, the west strip with the clock entry, the SRAMs in the north strip, M9 straps across the die](runs/top_final.png)
 
-The current release is **1.1** (`doc/release.rst`). It adds spare cell
+The repository holds release 1.1 as a candidate (`doc/release.rst`); the
+last release is 1.0, commit `3baf501`. Release 1.1 adds spare cell
 clusters at both levels and a metal-programmable revision field in the ID
 register, so that the next fix can change only the metal and via layers,
 and gives each partition's `beat_ready` a register of its own. The
 partition's whole sign-off run gave SIGNOFF PASS (partition run 14,
 `runs/partition_12_signoff.rst`), and so did the top's (top run 61,
 `runs/top_16_signoff.rst`), with the four partitions as hardened blocks that
-draw their own run's power. `signoff/pending` is empty. Release 1.0 (commit
-`3baf501`, no spares) is described in the same notes.
+draw their own run's power. One own check fails: flat timing across the
+levels misses hold by 4.2 ps at one output in shift mode at FF, against the
+constraints written for the chip (`signoff/pending`), so release 1.1 is
+not released yet.
 
 **RTL**: the RTL was frozen at commit `c84ca01` and changed twice since: at
 `4a4df08`, for setup misses that layout could not fix (row stages, seed table
@@ -46,12 +49,12 @@ figures from the same top run.
 | Hold, every corner and mode (8 ps uncertainty) | slack >= 0 | +7.3 ps | +10.7 ps |
 | `axi_clk` at 750 MHz (1,333 ps), timed with `core_clk` in the func mode at SS, TT and FF | slack >= 0 | | within the setup and hold figures above |
 | Scan shift at 100 MHz (`scan_clk` 10 ns), timed in the shift mode at SS, TT and FF | slack >= 0 | +5.5 ns setup | +5.2 ns setup |
-| Port registers near the mean clock arrival (5% of the period) | <= 33.3 ps | 22.2 ps | TOPPORT |
-| Clock-pin slew, every corner | <= 60 ps | 44.1 ps at TT | TOPSLEW |
-| Static IR drop at the workload, partitions' current included at the top | partition 0.6%, top 1.8% | 0.48% | TOPIR |
-| Both levels' drops added at 1.25 times the workload (`make ir-combine`) | <= 3% | | IRCOMB |
+| Port registers near the mean clock arrival (5% of the period) | <= 33.3 ps | 22.2 ps | 30.7 ps (`core_clk` at FF, the worst corner) |
+| Clock-pin slew at TT, as sign-off's clocks check judges it | <= 60 ps | 44.1 ps | 38.8 ps |
+| Static IR drop at the workload, partitions' current included at the top | partition 0.6%, top 1.8% | 0.48% | 1.53% VDD, 1.49% VSS |
+| Both levels' drops added at 1.25 times the workload (`make ir-combine`) | <= 3% | | 1.91% VDD, 1.87% VSS (`runs/checks_05_release11.rst`) |
 | Router violations | 0 | 0 | 0 |
-| DRC (sampled windows) | 0 | 0 | 0 (TOPDRC) |
+| DRC (sampled windows) | 0 (59 of 294 windows) | 0 (303 of 1,512 windows) |
 | LVS | clean | pass | pass |
 | Outline | partition <= 27,000 um2, top <= 150,000 um2 | 26,934 um2, 201 x 134 um (3:2) | 149,921 um2 |
 | Partition core at 58% starting utilization; placed utilization (`scripts/check_floorplan.py`) | 3:2, 58% | 60.4% placed | |
@@ -68,7 +71,7 @@ figures from the same top run.
 | Power at the workload (TT) | estimate 250 mW for the block | 126.1 mW | 538.6 mW for the block |
 | Coverage (lines, branches) | >= 90% | 99.7%, 98.6% | 99.6%, 99.0% |
 | Mutants caught (all, control) | >= 85%, 70% | 93%, 90% | 90%, 95% (survivors in `tb/README.rst`) |
-| Own checks on the final netlists | pass | OWNPART | OWNTOP |
+| Own checks on the final netlists | pass | equivalence, scan shift (8 chains) pass | equivalence, scan shift (36 chains) and the IR combination pass; flat timing on sign-off's netlists and parasitics **fails** by 4.2 ps of hold at `axi_rresp[1]` in shift mode at FF against the written constraints (setup +1.0 ps; `runs/checks_05_release11.rst`, pending) |
 
 Every figure names the run that made it; the table of runs is
 `runs/runs.csv` and the sign-off figures are in `runs/signoff.csv`. The
