@@ -60,7 +60,7 @@ figures from the same top run.
 | Partition core at 58% starting utilization; placed utilization (`scripts/check_floorplan.py`) | 3:2, 58% | 60.4% placed | |
 | Channels between partitions | <= 10 um | | 10 um (144 um row pitch, 134 um partitions) |
 | Routing layers | partition M2 to M6, top to M7, power on M8 and M9 | M2 to M6 | M2 to M7, straps on M8 and M9 |
-| Cells after synthesis (planned 70,000 a partition, 30,000 for the top) | size check: 1.5 times the locked count | 79,195 | 23,486 |
+| Cells after synthesis (planned 70,000 a partition, 30,000 for the top) | sign-off's size check: at most 1.5 times the locked 140,000 and 60,000 | 79,195 | 23,486 (23,480 as sign-off counts them) |
 | Cells as placed (`scripts/slvt_share.py`), spares included | | 88,387 | 40,186 |
 | Block, four partitions and the top (planned 310,000) | | | 340,266 after synthesis, 393,734 as placed, 10 macros |
 | Spare cells (`make spare-check`) | about 1% of the cells, every register within 25 um (partition) or 40 um (top) | 871 in 67 clusters, 18.0 um | 403 in 31 clusters, 26.6 um |
