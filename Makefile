@@ -98,6 +98,13 @@ checks: layout
 revision-check:
 	python3 scripts/revision_check.py build/krg_top/6_final.def
 
+# Four-state runs of the top bench from unknown state, through the simulator
+# script in tools/: make fourstate, or FOURSTATE_TESTS=reset_core for one
+FOURSTATE_TESTS ?=
+.PHONY: fourstate
+fourstate:
+	KRG_BENCH_DIR=build/bench scripts/run_bench.sh -f $(FOURSTATE_TESTS)
+
 ci: lint test-model ready-proof bench coverage mutants layout early checks equiv routed
 
 # Every level from a clean checkout to GDS, the hand-off views that sign-off

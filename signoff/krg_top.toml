@@ -227,3 +227,11 @@ says = "failed assertion krg_ready_miter.ready_equal"
 name = "revision_release1"
 patch = "tests/faults/revision_release1.patch"
 fails = "bench:run/test=latency"
+
+# The output stage's valid register without its reset: the four-state run
+# of the bench must fail
+[[fault]]
+name = "fourstate_valid_reset_dropped"
+patch = "tests/faults/valid_reset_dropped.patch"
+command = "make fourstate FOURSTATE_TESTS=reset_core"
+says = "FAIL"

@@ -145,11 +145,10 @@ the project's own checkout.
 The sign-off command `signoff` is the project's sign-off and is used as
 installed. Its checks are not repeated here. The project's own scripts cover
 what it does not: the scan shift simulation through every chain, the
-four-state reset simulation (`scripts/run_bench.sh -f`), flat timing across the
+four-state reset simulation (`make fourstate`), flat timing across the
 levels, the floorplan, SLVT, spare and revision field checks, the proof that
 the output stage behaves as release 1.0's, equivalence of each final netlist
 with the RTL, the package strap plan check and the IR combination of both
-levels' drops. Each of these but the four-state run is shown failing on a
-planted fault in the level's sign-off configuration (`[[fault]]`). The
-four-state run has no planted fault yet, and it runs by hand, outside CI and
-`make signoff`.
+levels' drops. Each of these is shown failing on a planted fault in the
+level's sign-off configuration (`[[fault]]`). The four-state run
+(`make fourstate`) runs by hand, outside CI and `make signoff`.
