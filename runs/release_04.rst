@@ -25,7 +25,9 @@ recorded figure lay within 2% of ``runs/signoff.csv``. The top's ir check
 alone passed and its drop tables were copied, as ``make signoff`` does.
 
 The top's whole run with the release bars had passed the 25 checks it had
-finished, none failing, and was in its DRC windows when this record was
-written, so its verdict is not part of this record. The own checks come after it, and flat timing fails on this
+finished, none failing, and was in its DRC windows (89 of 303 done) when
+this record was written, so its verdict is not part of this record. Its
+``rebuilt`` check had passed, so the clean rebuild gave the top's committed
+views and base digest as well. The own checks come after it, and flat timing fails on this
 layout in the project's build (``runs/checks_05_release11.rst``), so the
 run as a whole is expected to exit with an error.

@@ -40,8 +40,10 @@ power figures are estimates. The top's setup margin is small (+2.9 ps).
 ## Targets
 
 Figures of the partition come from its whole sign-off run 14, those of the
-top from its whole run 61 (layout of commit `7d951b3`), and the bench
-figures from the same top run.
+top and the bench from its whole run 61, and those of the own checks from
+checks run 5, all on the layouts that commit `7d951b3` rebuilds (its clean
+checkout run gave both levels' base digests and views again,
+`runs/release_04.rst`).
 
 | Target | Specification | Partition | Top |
 |---|---|---|---|
@@ -54,7 +56,7 @@ figures from the same top run.
 | Static IR drop at the workload, partitions' current included at the top | partition 0.6%, top 1.8% | 0.48% | 1.53% VDD, 1.49% VSS |
 | Both levels' drops added at 1.25 times the workload (`make ir-combine`) | <= 3% | | 1.91% VDD, 1.87% VSS (`runs/checks_05_release11.rst`) |
 | Router violations | 0 | 0 | 0 |
-| DRC (sampled windows) | 0 (59 of 294 windows) | 0 (303 of 1,512 windows) |
+| DRC (sampled windows) | 0 | 0 (59 of 294 windows) | 0 (303 of 1,512 windows) |
 | LVS | clean | pass | pass |
 | Outline | partition <= 27,000 um2, top <= 150,000 um2 | 26,934 um2, 201 x 134 um (3:2) | 149,921 um2 |
 | Partition core at 58% starting utilization; placed utilization (`scripts/check_floorplan.py`) | 3:2, 58% | 60.4% placed | |
