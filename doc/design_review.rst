@@ -322,8 +322,9 @@ from the routed top's sign-off and flat timing.
        sign-off command's ``structure``, ``equiv``, ``rtl`` and ``gatesim``
        judge the final netlists with the spares in, and needed no entry for
        them.
-     - ``signoff/pending`` stays empty; both levels' whole runs and the
-       release run (``doc/release.rst``, release 1.1).
+     - No sign-off row in ``signoff/pending``; both levels' whole runs
+       (partition run 14, top run 61) and the partition's clean checkout
+       run with the release bars (``runs/release_04.rst``).
    * - R35
      - The top's worst setup path of release 1.0 (+2.2 ps at SS) ran from
        the east strip's one reset register through the gate that formed
@@ -348,7 +349,7 @@ from the routed top's sign-off and flat timing.
        layout's thread counts are fixed in the Makefile, because the placer
        and router repeat a run exactly only at the same count.
      - The ``rebuilt`` check of both levels' whole runs and of the clean
-       checkout run.
+       checkout run (``runs/release_04.rst``).
    * - R37
      - The revision field's tie cells were left to the layout flow, whose
        floorplan sweeps a tie with no load and replaces every tie that is
