@@ -105,7 +105,7 @@ FOURSTATE_TESTS ?=
 fourstate:
 	KRG_BENCH_DIR=build/bench scripts/run_bench.sh -f $(FOURSTATE_TESTS)
 
-ci: lint test-model ready-proof bench coverage mutants layout early checks equiv routed
+ci: lint test-model ready-proof bench fourstate coverage mutants layout early checks equiv routed
 
 # Every level from a clean checkout to GDS, the hand-off views that sign-off
 # holds equal to the committed ones, every check, then the own scripts.

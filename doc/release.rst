@@ -106,7 +106,7 @@ pass.
 The rest is as in release 1.0 (below): DRC is sampled, LVS extracts no
 device, and the memories' figures are taken as given. The top's setup margin is
 still small (+2.9 ps). The four-state reset simulation (``make fourstate``)
-runs by hand, outside CI and ``make signoff``; its planted fault is
+runs in CI, not in ``make signoff``; its planted fault is
 ``fourstate_valid_reset_dropped``.
 
 Release 1.0

@@ -116,7 +116,8 @@ It lints the RTL, tests the reference model, proves the top's output stage
 equal to release 1.0's from reset on (`make ready-proof`, see
 `tb/README.rst`), runs both levels' testbenches,
 coverage and mutants through `signoff run --only lock,design,bench`, `--only
-coverage` and `--only mutants`, takes both levels at full size through detailed routing (the top
+coverage` and `--only mutants`, runs the top's bench four-state from
+unknown state (`make fourstate`), takes both levels at full size through detailed routing (the top
 also through its routed ECO stage), runs `signoff run --early` on each placed
 DEF, holds the placed layouts to their floorplan, scan and SLVT targets, proves
 each level's final netlist equal to its RTL, and judges the routed layouts with
@@ -152,5 +153,4 @@ levels, the floorplan, SLVT, spare and revision field checks, the proof that
 the output stage behaves as release 1.0's, equivalence of each final netlist
 with the RTL, the package strap plan check and the IR combination of both
 levels' drops. Each of these is shown failing on a planted fault in the
-level's sign-off configuration (`[[fault]]`). The four-state run
-(`make fourstate`) runs by hand, outside CI and `make signoff`.
+level's sign-off configuration (`[[fault]]`).
