@@ -79,14 +79,17 @@ $(TOP_LAYOUT)/6_final.def: $(TOP_LAYOUT)/5_route.def
 	$(top_ORFS) do-finish do-gds
 	$(call top_DEF,6_final,6_final)
 
-# Timing ECO on the routed database. Its result takes the place of the
-# routed stage, so top-final runs again from it; the routing as the router
-# left it stays in 5_route_unrepaired.odb.
-$(TOP_LAYOUT)/5_4_eco.def: $(TOP_LAYOUT)/5_route.def flow/scripts/top_eco.tcl
+# Timing ECO on the routed database, in two passes: the functional mode
+# (top_eco.tcl), then hold in scan shift mode (top_eco_shift.tcl). Its
+# result takes the place of the routed stage, so top-final runs again from
+# it; the routing as the router left it stays in 5_route_unrepaired.odb.
+$(TOP_LAYOUT)/5_4_eco.def: $(TOP_LAYOUT)/5_route.def flow/scripts/top_eco.tcl flow/scripts/top_eco_shift.tcl \
+    flow/scripts/eco_steps.tcl tools/repair.mk
 	$(top_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
-	$(call top_DEF,5_4_eco,5_4_eco)
+	$(top_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/top_eco_shift.tcl) RUN_LOG_NAME_STEM=5_4_eco_shift
+	$(call top_DEF,5_4_eco_shift,5_4_eco)
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_unrepaired.odb
-	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_4_eco_shift.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
 	cp -p $@ $(TOP_LAYOUT)/5_route.def
 

@@ -7,44 +7,15 @@ load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 
-# Parasitics, one read for each corner
-proc read_routed_parasitics {} {
-  set spef $::env(RESULTS_DIR)/5_4_eco.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
+source [file join [file dirname [info script]] eco_steps.tcl]
 
-read_routed_parasitics
+read_routed_parasitics 5_4_eco
 source $::env(TOP_SDC)
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# Snapshot of every instance and the pins of every net, so that we can tell
-# what the repair touched
-set block [ord::get_db_block]
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-
-set connections {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} { continue }
-  dict set connections [$net getName] [net_pins $net]
-}
-
+eco_snapshot
 remove_fillers
 global_route -start_incremental
 
@@ -74,54 +45,9 @@ repair_timing_helper -setup
 set ::env(HOLD_SLACK_MARGIN) $::env(ROUTED_HOLD_SLACK_MARGIN)
 repair_timing_helper -hold
 
-# Only new and resized cells move: every other cell is locked while the
-# gaps are legalized
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst isFixed] || [$inst isBlock]} { continue }
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  } else {
-    dict set moved $name 1
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-utl::info FLW 991 "new or resized cells: [dict size $moved]"
+eco_place_and_route $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 
-# A net whose pins changed, or whose cells moved, loses its wires and is
-# routed afresh
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} { continue }
-  set name [$net getName]
-  set touched [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} { set touched 1; break }
-    }
-  }
-  if {$touched && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-utl::info FLW 992 "nets routed again: $rerouted"
-
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-read_routed_parasitics
+read_routed_parasitics 5_4_eco
 source $::env(TOP_SDC)
 report_worst_slack -max -digits 1
 report_tns -digits 1

@@ -40,6 +40,11 @@ export TOP_SRAMS = fakeram7_64x256 fakeram7_128x64
 # of every hold miss for the routed repair to settle.
 export HOLD_SLACK_MARGIN = -40
 export ROUTED_HOLD_SLACK_MARGIN = 15
+# The second pass of the routed repair times scan shift alone
+# (top_eco_shift.tcl) and mends only the hold misses there
+export TOP_SHIFT_SDC = $(PROJECT_ROOT)/constraints/krg_top_shift.sdc
+include $(PROJECT_ROOT)/tools/repair.mk
+export SHIFT_HOLD_REPAIR_ARGS = $(TOP_SHIFT_HOLD_ARGS)
 export SETUP_SLACK_MARGIN = 0
 
 # The routed repair works to 10 ps of setup, and its hold buffers keep that
