@@ -362,3 +362,24 @@ from the routed top's sign-off and flat timing.
      - ``make revision-check`` on the top's final layout (each pair within
        3 um, each live tie within 10 um of its load, 0x02 read from the
        connections) and its planted fault ``revision_tie_moved``.
+   * - R38
+     - The top's routed repair timed the functional mode only, with the
+       test controls free. In shift mode ``scan_clk`` drives both clock
+       pins, and every port budget counts from the mean arrival of all
+       ``scan_clk`` registers, which the ``core_clk`` tree sets. The AXI
+       slave's output registers hang on the ``axi_clk`` tree, about 35 ps
+       earlier at FF, so their outputs had that much less hold in shift
+       mode than the functional repair saw. Flat timing of top run 61 on
+       sign-off's netlists and parasitics read -4.2 ps at ``axi_rresp[1]``
+       against the written constraints, which count an output's hold from
+       the reference register's late clock arrival; sign-off's own reading,
+       from the early arrival, was +41.4 ps.
+     - Medium
+     - The routed ECO has a second pass that times shift mode alone and
+       mends only the ends that miss the routed hold margin of 15 ps
+       (``flow/scripts/top_eco_shift.tcl``): one buffer each on
+       ``axi_rresp[1]`` and ``axi_bresp[1]``, which the layout tool read at
+       +4.4 ps, now +17.8 ps. The stricter reading stays in the flat check.
+     - ``make flat-timing`` on top run 62 (shift FF hold +17.8 ps on the
+       layout flow's parasitics) and in the clean-checkout release run on
+       sign-off's (``runs/release_05.rst``).

@@ -189,6 +189,15 @@ Modes and scan
      - 1
      - ``scan_clk`` on both clock ports
 
+Both modes are repaired in layout. The routed ECO at the top first repairs
+the func mode with ``scan_en`` and ``test_mode`` free, so that the shift
+paths get hold repair too, and then times the shift mode alone and mends
+the ends that miss hold there. In shift mode the port budgets count from
+the mean of all ``scan_clk`` registers, which the ``core_clk`` tree sets,
+while the AXI slave's output registers are clocked by the ``axi_clk`` tree
+about 35 ps earlier at FF, so only the shift pass sees their outputs'
+hold (design review R38).
+
 Every flop is a scan flop. A partition has 8 chains. The top has 4 chains of
 its own plus the 32 of the partitions, ``scan_in[35:0]`` and
 ``scan_out[35:0]``, with chain ``4 + 8p + i`` being chain i of partition p.
