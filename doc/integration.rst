@@ -33,10 +33,11 @@ closest are 0.096 um apart centre to centre.
 from the floorplan plan. A lane's region is its partition's height less 1 um
 at each end. The clock entry shares 6 um in the middle of the channel between
 ``u_partition1`` and ``u_partition2`` with the core reset and the NoC
-handshake, so the ``core_clk`` trunk reaches every lane alike. The placed
-positions below are pin centres in the routed top of top run 58, where every
-pin is where it was in top run 55. The top's abstract (``lef/krg_top.lef``
-under Hand-off views) has the same pin shapes.
+handshake, so the ``core_clk`` trunk reaches every lane alike. The Placed
+column gives the pin centres in the routed top of top run 62, as
+``scripts/pin_ranges.py build/krg_top/6_final.def`` prints them. The top's
+abstract (``lef/krg_top.lef`` under Hand-off views) has the same pin shapes,
+with each of the 1,938 signal pins in the same place.
 
 .. list-table::
    :header-rows: 1
@@ -49,26 +50,26 @@ under Hand-off views) has the same pin shapes.
      - NoC lane 0: ``noc_data[127:0]``, ``noc_lane_valid[0]``,
        ``noc_lane_slot[1:0]``, ``noc_credit[3:0]``
      - y 441.640 to 573.640
-     - y 441.708 to 523.308
+     - y 441.708 to 523.404
    * -
      - NoC lane 1: ``noc_data[255:128]``, ``noc_lane_valid[1]``,
        ``noc_lane_slot[3:2]``, ``noc_credit[7:4]``
      - y 297.640 to 429.640
-     - y 308.268 to 427.884
+     - y 300.012 to 429.516
    * -
      - NoC lane 2: ``noc_data[383:256]``, ``noc_lane_valid[2]``,
        ``noc_lane_slot[5:4]``, ``noc_credit[11:8]``
      - y 153.640 to 285.640
-     - y 204.684 to 265.644
+     - y 204.588 to 284.556
    * -
      - NoC lane 3: ``noc_data[511:384]``, ``noc_lane_valid[3]``,
        ``noc_lane_slot[7:6]``, ``noc_credit[15:12]``
      - y 9.640 to 141.640
-     - y 60.684 to 141.612
+     - y 60.588 to 141.612
    * -
      - ``core_clk``, ``core_rst_n``, ``noc_valid``, ``noc_ready``
      - y 288.640 to 294.640
-     - y 288.684 to 294.636 (``core_clk`` at 294.540)
+     - y 288.684 to 294.636 (``core_clk`` at 294.444)
    * -
      - ``job_valid``, ``job_ready``, ``job_desc[63:0]``
      - y 576.640 to 623.860
@@ -78,41 +79,43 @@ under Hand-off views) has the same pin shapes.
        ``mac_slot[1:0]``, ``mac_limb[7:0]``, ``mac_index[15:0]``,
        ``mac_regen[127:0]``, ``mac_stored[127:0]``
      - y 441.640 to 573.640
-     - y 446.604 to 532.428
+     - y 460.524 to 533.100
    * -
      - MAC lane 1, bits likewise (``mac_regen[255:128]`` and so on)
      - y 297.640 to 429.640
-     - y 322.764 to 388.908
+     - y 323.052 to 389.100
    * -
      - MAC lane 2
      - y 153.640 to 285.640
-     - y 178.860 to 278.028
+     - y 179.052 to 276.204
    * -
      - MAC lane 3
      - y 9.640 to 141.640
-     - y 35.052 to 141.612
+     - y 34.764 to 141.612
    * - North (y = 625.86), M5
      - Every ``axi_*`` port, ``axi_clk`` and ``axi_rst_n`` included
      - x 105.250 to 237.544
-     - x 105.324 to 122.700 (``axi_clk`` at 114.924), but the unread
+     - x 105.324 to 123.660 (``axi_clk`` at 120.972), but the unread
        ``axi_wstrb``, ``axi_awprot`` and ``axi_arprot`` at x 231.084 to
        237.516
    * - South (y = 0), M5
      - ``scan_en``, ``test_mode``, ``scan_in[35:0]``, ``scan_out[35:0]``
      - x 2.000 to 237.544
-     - x 3.276 to 237.228 (``test_mode`` at 62.988, ``scan_en`` at 102.060)
+     - x 4.908 to 236.460 (``test_mode`` at 62.988, ``scan_en`` at 111.756)
 
 The AXI4-Lite region starts at the east side of the seed table, beside the
 slave. The placement script also allows M6 on the west and east
-edges and M7 on the north and south edges, but no pin of top run 58 uses them.
+edges and M7 on the north and south edges, but no pin of top run 62 uses them.
 
 The supplies are on M9 straps of 1.8 um that run over the whole die height,
 VSS and VDD alternating 3 um apart, from a first VSS strap at x = 2.372 to
 4.172 um and a first VDD strap at x = 5.372 to 7.172 um. There are 40 VSS and
-39 VDD straps. The abstract gives them as the supply pins. The M8 straps
-below them, with the fill straps that top run 58 added between the pairs, are
-not pins of the abstract, and *krg_top power interface for the package*
-describes them.
+39 VDD straps in top run 62. The abstract gives them as the supply pins. The
+M8 straps below them (on each net 52 straps of 1.6 um and 52 fill straps of
+1.0 um, midway between the pairs) are not pins of the abstract, and *krg_top
+power interface for the package* describes them. Note that the routed DEF
+does mark both ends of every M8 strap as a supply pin shape at the west and
+east edges.
 
 Clocks
 ------
