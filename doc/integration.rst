@@ -216,42 +216,44 @@ Clock arrival
 
 A neighbour's registers are clocked together with the block's when the chip's
 tree reaches the block's clock pin earlier by the block's mean insertion
-delay, for ``core_clk`` 536.9 ps at SS. The hand-off Liberty views hold these
+delay, for ``core_clk`` 521.8 ps at SS. The hand-off Liberty views hold these
 latencies, so a chip-level timing run with them needs nothing from the tables
-below. The figures are from the clock report of the routed top of top run 58
+below. The figures are from the clock report of the routed top of top run 62
 (``build/top/clock_report/6_final.txt``), in ps from the clock pin.
 
 .. list-table:: Mean clock arrival at the top's registers
    :header-rows: 1
 
    * - Corner
-     - ``core_clk``, all 6,259 registers
-     - ``core_clk``, 1,716 port registers
+     - ``core_clk``, all 6,263 registers
+     - ``core_clk``, 1,720 port registers
      - ``axi_clk``, all 2,892 registers
      - ``axi_clk``, 100 port registers
    * - SS
-     - 536.9
-     - 541.0
-     - 584.3
-     - 582.4
+     - 521.8
+     - 526.9
+     - 508.5
+     - 509.0
    * - TT
-     - 388.3
-     - 392.0
-     - 410.2
-     - 410.1
+     - 377.1
+     - 381.9
+     - 366.5
+     - 364.2
    * - FF
-     - 303.5
-     - 306.5
-     - 311.6
-     - 312.9
+     - 294.4
+     - 298.6
+     - 287.8
+     - 283.1
 
 Budgets count from the mean of all the top's registers on the clock, and the
-mean of the port registers alone is within 4.1 ps of it. Sign-off requires
+mean of the port registers alone is within 5.1 ps of it. Sign-off requires
 every register on a port path to lie within 5% of the period of that mean at
 every corner, which is 33.3 ps for ``core_clk`` and 66.7 ps for ``axi_clk``.
 Note that the limit applies to each register's distance from the mean and not
 to the spread between the earliest and the latest, which exceeds 33.3 ps on
-``core_clk`` at every corner. Top run 58 meets the limit at all three corners.
+``core_clk`` at every corner. Top run 62 meets the limit at all three
+corners, with the least room on ``core_clk`` at SS (31.2 ps, the west strip's
+``u_distributor.data_q[59]``).
 
 .. list-table:: Port registers against the mean
    :header-rows: 1
@@ -262,27 +264,28 @@ to the spread between the earliest and the latest, which exceeds 33.3 ps on
      - ``axi_clk`` earliest to latest (spread)
      - ``axi_clk`` farthest from the mean, limit 66.7
    * - SS
-     - 513.8 to 554.1 (40.3)
-     - 23.1
-     - 580.2 to 586.7 (6.5)
-     - 4.2
+     - 490.6 to 541.7 (51.1)
+     - 31.2
+     - 494.8 to 530.2 (35.4)
+     - 21.6
    * - TT
-     - 371.3 to 406.7 (35.4)
-     - 18.4
-     - 408.8 to 412.9 (4.1)
-     - 2.7
+     - 356.1 to 397.8 (41.8)
+     - 21.0
+     - 353.2 to 378.2 (25.0)
+     - 13.3
    * - FF
-     - 282.5 to 325.6 (43.1)
-     - 22.1
-     - 310.9 to 315.9 (5.0)
-     - 4.4
+     - 267.3 to 315.4 (48.2)
+     - 27.1
+     - 273.6 to 293.6 (20.0)
+     - 14.2
 
 The partitions' clock pins are reached earlier than the top's registers by the
-insertion delay of the partition's view, 295.2 ps at SS, 211.8 ps at TT and
-164.5 to 164.6 ps at FF. In the table below the figure in parentheses is the
-arrival at the partition's registers, pin plus view. The partitions' registers
-are therefore clocked between 3.9 ps before and 18.7 ps after the top's own
-mean, and ``u_partition2`` and ``u_partition3`` are the late ones. The
+insertion delay of the partition's view (partition run 14), 281.0 to 281.1 ps
+at SS, 203.6 to 203.7 ps at TT and 159.3 ps at FF. In the table below the
+figure in parentheses is the arrival at the partition's registers, pin plus
+view. The partitions' registers are therefore clocked between 18.3 ps before
+and 17.9 ps after the top's own mean, both at SS. ``u_partition2`` and
+``u_partition3`` are the late ones and ``u_partition0`` is the early one. The
 memories' clock pins are on ``core_clk`` as well.
 
 .. list-table:: Clock arrival at the macros' clock pins
@@ -293,29 +296,29 @@ memories' clock pins are on ``core_clk`` as well.
      - TT
      - FF
    * - ``u_partition0/core_clk``
-     - 241.4 (536.7)
-     - 177.5 (389.3)
-     - 140.1 (304.7)
+     - 222.5 (503.5)
+     - 164.2 (367.9)
+     - 130.2 (289.5)
    * - ``u_partition1/core_clk``
-     - 241.3 (536.5)
-     - 173.9 (385.7)
-     - 135.1 (299.6)
+     - 242.5 (523.6)
+     - 174.7 (378.4)
+     - 135.7 (294.9)
    * - ``u_partition2/core_clk``
-     - 260.4 (555.6)
-     - 186.2 (398.0)
-     - 143.7 (308.2)
+     - 258.7 (539.7)
+     - 185.1 (388.7)
+     - 142.9 (302.2)
    * - ``u_partition3/core_clk``
-     - 258.2 (553.4)
-     - 186.8 (398.6)
-     - 145.6 (310.2)
+     - 256.5 (537.6)
+     - 185.8 (389.4)
+     - 144.9 (304.2)
    * - ``u_job_queue.u_ram.u_macro/clk``
-     - 557.0
-     - 405.6
-     - 318.6
+     - 566.8
+     - 412.2
+     - 323.4
    * - ``u_seed_table.u_ram.u_macro/clk``
-     - 566.1
-     - 413.5
-     - 326.0
+     - 564.8
+     - 411.4
+     - 323.6
 
 Reset sequencing
 ----------------
