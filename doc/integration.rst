@@ -9,14 +9,21 @@ builds the NoC sender and the MAC receiver around it. Ports and registers are
 described in *Duvetyn-KRG interface*, and the derivation of the port budgets
 in *Duvetyn-KRG specification*, Timing.
 
-Release 1.1 added spare cells and the revision field's ties. Every pin stays
-in its region of its edge, but the pin placer orders the pins within a
-region after global placement, so many pins moved along their edge. The top's
-abstract in ``views/lef/krg_top.lef`` (top run 61) gives release 1.1's pin
-shapes. The pin positions, clock arrivals, scan chains and power figures
-below were measured on release 1.0's top run 58 and have not been measured
-again, except where a section names top run 61. Spare cells are described at
-the end.
+Release 1.1 added spare cells, the revision field's ties and a register of
+its own for each partition's ``beat_ready``, and its routed ECO has a second
+pass in shift mode. Every pin stays in its region of its edge, but the pin
+placer orders the pins within a region after global placement, so many pins
+moved along their edge. The pin positions, clock arrivals, scan chains and
+supply current below were measured on top run 62, the release 1.1
+candidate, over the partition of partition run 14. The top's abstract in
+``views/lef/krg_top.lef`` has top run 62's pin shapes.
+
+Some figures have not been measured again and are still release 1.0's, of
+top run 58 and partition run 12: the static drop (Bump map and supply
+current), the memories' share of the power (SRAM power and timing), the DRC
+sample under Open items, and the run named for the committed views, the
+reference registers and the flat timing figures under Hand-off views. Spare
+cells are described at the end.
 
 Pin map by edge
 ---------------
@@ -424,11 +431,13 @@ register. The shift-mode constraints (``constraints/krg_top_shift.sdc``) time
 shift and capture at ``scan_clk`` with the budgets given under Port budgets.
 At-speed capture is not constrained.
 
-The chains below are those of top run 58 over the partition of partition
-run 12 (``build/krg_top/scan_sim/chains.tsv``). The stitch of top run 58 gave
-the same chain lengths and inversions as that of top run 55. A chain marked
-inverted has an odd number of inversions between its ends, so the bit
-shifted out is the complement of the bit shifted in.
+The chains below are those of top run 62 over the partition of partition
+run 14, traced through both final netlists by the chain tracing of
+``scripts/scan_shift_sim.py``. The traced lengths agree with the stitch logs,
+and the table equals the ``build/krg_top/scan_sim/chains.tsv`` that checks
+run 5 wrote for top run 61. A chain marked inverted has an odd number of
+inversions between its ends, so the bit shifted out is the complement of the
+bit shifted in.
 
 .. list-table::
    :header-rows: 1
@@ -441,12 +450,12 @@ shifted out is the complement of the bit shifted in.
    * - 0
      - top
      - ``core_clk``
-     - 3,129
+     - 3,131
      - yes
    * - 1
      - top
      - ``core_clk``
-     - 3,130
+     - 3,132
      - no
    * - 2, 3
      - top
@@ -464,16 +473,18 @@ shifted out is the complement of the bit shifted in.
      - 2,737
      - yes
 
-That is 9,151 flops at the top and 21,891 in each partition, 96,715 in all.
-The longest chain has 3,130 flops, so one load at ``scan_clk`` takes 31.3 us.
+That is 9,155 flops at the top and 21,891 in each partition, 96,719 in all.
+The longest chain has 3,132 flops, so one load at ``scan_clk`` takes 31.3 us.
 Chains are stitched by location after the first global placement, so their
 lengths, order and inversions can change with every layout run. Pattern
 generation must take them from the stitch log of the run that is taped out.
 
 ``make scan-sim`` simulates a shift through every chain of both levels' final
-netlists and compares what comes out with what went in. On top run 58 it
-passed all 36 chains of the top, and on partition run 11, whose layout
-partition run 12 keeps, all 8 of the partition. Capture is not simulated.
+netlists and compares what comes out with what went in. It passed all 36
+chains of the top on top run 61 and all 8 of the partition on partition run 14
+(``runs/checks_05_release11.rst``). The shift has not been simulated on top
+run 62, whose routed ECO left the chains as they were. Capture is not
+simulated.
 
 Bump map and supply current
 ---------------------------
@@ -481,8 +492,9 @@ Bump map and supply current
 The block is fed from a flip-chip bump array over the whole die. *krg_top
 power interface for the package* describes the array, the straps and via
 arrays, and the strap table that ``make strap-plan`` writes for the package
-design. Its figures are those of top run 58 over partition run 12, and the
-figures here agree with it.
+design. Its figures are those of top run 58 over partition run 12. The
+current figures here are those of top run 62 over partition run 14, 0.3%
+below that document's.
 
 The array has 5 columns and 13 rows at a 50 um pitch in both directions,
 centred on the die. The bump in column c and row r is centred at
@@ -496,39 +508,40 @@ opening are for the package design to set within it.
 
 The current below is the power at the workload (TT) over the 0.7 V supply,
 shared evenly among the bumps and among each partition's supply pins. The
-power is that of the sign-off of top run 58, which counts each partition at
-the 126.5 mW of partition run 12 (the layout of partition run 11), so the
-top's own cells and memories take the remaining 34.2 mW. In the partition's
-abstract each M6 supply strap is cut into pins of up to 10.8 um, one on each
-of the top's M7 via stacks, which gives 209 VDD and 198 VSS pins a partition.
+power is 538.6 mW from the power check of top run 62's sign-off, which counts
+each partition at the 126.1 mW of partition run 14, so the top's own cells
+and memories take the remaining 34.1 mW. In the partition's abstract of
+partition run 14 each M6 supply strap is cut into pins of up to 10.8 um, one
+on each of the top's M7 via stacks, which gives 209 VDD and 198 VSS pins a
+partition.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (top run 58, partition run 12)
+   * - Figure (top run 62, partition run 14)
      - Workload
      - 1.25 x workload
    * - Power of the top's own cells and memories
-     - 34.2 mW
-     - 42.8 mW
-   * - Power of four partitions (4 x 126.5 mW)
-     - 505.9 mW
-     - 632.4 mW
+     - 34.1 mW
+     - 42.6 mW
+   * - Power of four partitions (4 x 126.1 mW)
+     - 504.5 mW
+     - 630.6 mW
    * - Power in all
-     - 540.1 mW
-     - 675.2 mW
+     - 538.6 mW
+     - 673.2 mW
    * - Current in each rail (VDD, VSS)
-     - 772 mA
-     - 965 mA
+     - 769 mA
+     - 962 mA
    * - Current in a VDD bump (33 bumps)
-     - 23.4 mA
-     - 29.2 mA
+     - 23.3 mA
+     - 29.1 mA
    * - Current in a VSS bump (32 bumps)
-     - 24.1 mA
+     - 24.0 mA
      - 30.1 mA
    * - Current of one partition, each rail
-     - 180.7 mA
-     - 225.9 mA
+     - 180.2 mA
+     - 225.2 mA
    * - Current in a partition VDD pin (209 a partition)
      - 0.86 mA
      - 1.08 mA
@@ -538,7 +551,8 @@ of the top's M7 via stacks, which gives 209 VDD and 198 VSS pins a partition.
 
 The grid must keep the static drop within 3% a rail at 1.25 times the
 workload, and the top's sign-off allows 1.8% of that at the workload. Both
-pass on top run 58. The top's sign-off reads its worst drop in the north
+pass on top run 58, and the drop has not been computed again on top run 62.
+The top's sign-off reads its worst drop in the north
 strip beyond the last bump row, at a memory clock buffer on the north edge
 (VDD) and at the job queue (VSS). ``make ir-combine`` adds the partition's
 own drop to the top's at each partition (``runs/power_03_ir125.rst``).
@@ -740,11 +754,12 @@ Open items
 
 The sign-off status of both levels stands at the head of the README, with its
 table of targets. ``signoff/pending`` lists what sign-off leaves open, with
-figure and cause, and it is empty since top run 58. These items are still
-open for integration:
+figure and cause, and it is empty again since top run 62. These items are
+still open for integration:
 
-* The top's setup margin is small: +2.9 ps at SS in top run 61, on a NoC
-  input whose hold buffers for the fast corner cost it at the slow one. A
+* The top's setup margin is small: +2.9 ps at SS in top run 62, as in top
+  run 61, on a NoC input (``noc_data[341]``) whose hold buffers for the fast
+  corner cost it at the slow one. A
   first build with the spares and without ``beat_ready``'s own registers
   missed by 3.4 ps on the seed table's write data
   (``runs/spares_01_clusters.rst``).
