@@ -9,14 +9,21 @@ builds the NoC sender and the MAC receiver around it. Ports and registers are
 described in *Duvetyn-KRG interface*, and the derivation of the port budgets
 in *Duvetyn-KRG specification*, Timing.
 
-Release 1.1 added spare cells and the revision field's ties. Every pin stays
-in its region of its edge, but the pin placer orders the pins within a
-region after global placement, so many pins moved along their edge. The top's
-abstract in ``views/lef/krg_top.lef`` (top run 61) gives release 1.1's pin
-shapes. The pin positions, clock arrivals, scan chains and power figures
-below were measured on release 1.0's top run 58 and have not been measured
-again, except where a section names top run 61. Spare cells are described at
-the end.
+Release 1.1 added spare cells, the revision field's ties and a register of
+its own for each partition's ``beat_ready``, and its routed ECO has a second
+pass in shift mode. Every pin stays in its region of its edge, but the pin
+placer orders the pins within a region after global placement, so many pins
+moved along their edge. The pin positions, clock arrivals, scan chains and
+supply current below were measured on top run 62, the release 1.1
+candidate, over the partition of partition run 14. The top's abstract in
+``views/lef/krg_top.lef`` has top run 62's pin shapes.
+
+Some figures have not been measured again and are still release 1.0's, of
+top run 58 and partition run 12: the static drop (Bump map and supply
+current), the memories' share of the power (SRAM power and timing), the DRC
+sample under Open items, and the run named for the committed views, the
+reference registers and the flat timing figures under Hand-off views. Spare
+cells are described at the end.
 
 Pin map by edge
 ---------------
@@ -33,10 +40,11 @@ closest are 0.096 um apart centre to centre.
 from the floorplan plan. A lane's region is its partition's height less 1 um
 at each end. The clock entry shares 6 um in the middle of the channel between
 ``u_partition1`` and ``u_partition2`` with the core reset and the NoC
-handshake, so the ``core_clk`` trunk reaches every lane alike. The placed
-positions below are pin centres in the routed top of top run 58, where every
-pin is where it was in top run 55. The top's abstract (``lef/krg_top.lef``
-under Hand-off views) has the same pin shapes.
+handshake, so the ``core_clk`` trunk reaches every lane alike. The Placed
+column gives the pin centres in the routed top of top run 62, as
+``scripts/pin_ranges.py build/krg_top/6_final.def`` prints them. The top's
+abstract (``lef/krg_top.lef`` under Hand-off views) has the same pin shapes,
+with each of the 1,938 signal pins in the same place.
 
 .. list-table::
    :header-rows: 1
@@ -49,26 +57,26 @@ under Hand-off views) has the same pin shapes.
      - NoC lane 0: ``noc_data[127:0]``, ``noc_lane_valid[0]``,
        ``noc_lane_slot[1:0]``, ``noc_credit[3:0]``
      - y 441.640 to 573.640
-     - y 441.708 to 523.308
+     - y 441.708 to 523.404
    * -
      - NoC lane 1: ``noc_data[255:128]``, ``noc_lane_valid[1]``,
        ``noc_lane_slot[3:2]``, ``noc_credit[7:4]``
      - y 297.640 to 429.640
-     - y 308.268 to 427.884
+     - y 300.012 to 429.516
    * -
      - NoC lane 2: ``noc_data[383:256]``, ``noc_lane_valid[2]``,
        ``noc_lane_slot[5:4]``, ``noc_credit[11:8]``
      - y 153.640 to 285.640
-     - y 204.684 to 265.644
+     - y 204.588 to 284.556
    * -
      - NoC lane 3: ``noc_data[511:384]``, ``noc_lane_valid[3]``,
        ``noc_lane_slot[7:6]``, ``noc_credit[15:12]``
      - y 9.640 to 141.640
-     - y 60.684 to 141.612
+     - y 60.588 to 141.612
    * -
      - ``core_clk``, ``core_rst_n``, ``noc_valid``, ``noc_ready``
      - y 288.640 to 294.640
-     - y 288.684 to 294.636 (``core_clk`` at 294.540)
+     - y 288.684 to 294.636 (``core_clk`` at 294.444)
    * -
      - ``job_valid``, ``job_ready``, ``job_desc[63:0]``
      - y 576.640 to 623.860
@@ -78,41 +86,43 @@ under Hand-off views) has the same pin shapes.
        ``mac_slot[1:0]``, ``mac_limb[7:0]``, ``mac_index[15:0]``,
        ``mac_regen[127:0]``, ``mac_stored[127:0]``
      - y 441.640 to 573.640
-     - y 446.604 to 532.428
+     - y 460.524 to 533.100
    * -
      - MAC lane 1, bits likewise (``mac_regen[255:128]`` and so on)
      - y 297.640 to 429.640
-     - y 322.764 to 388.908
+     - y 323.052 to 389.100
    * -
      - MAC lane 2
      - y 153.640 to 285.640
-     - y 178.860 to 278.028
+     - y 179.052 to 276.204
    * -
      - MAC lane 3
      - y 9.640 to 141.640
-     - y 35.052 to 141.612
+     - y 34.764 to 141.612
    * - North (y = 625.86), M5
      - Every ``axi_*`` port, ``axi_clk`` and ``axi_rst_n`` included
      - x 105.250 to 237.544
-     - x 105.324 to 122.700 (``axi_clk`` at 114.924), but the unread
+     - x 105.324 to 123.660 (``axi_clk`` at 120.972), but the unread
        ``axi_wstrb``, ``axi_awprot`` and ``axi_arprot`` at x 231.084 to
        237.516
    * - South (y = 0), M5
      - ``scan_en``, ``test_mode``, ``scan_in[35:0]``, ``scan_out[35:0]``
      - x 2.000 to 237.544
-     - x 3.276 to 237.228 (``test_mode`` at 62.988, ``scan_en`` at 102.060)
+     - x 4.908 to 236.460 (``test_mode`` at 62.988, ``scan_en`` at 111.756)
 
 The AXI4-Lite region starts at the east side of the seed table, beside the
 slave. The placement script also allows M6 on the west and east
-edges and M7 on the north and south edges, but no pin of top run 58 uses them.
+edges and M7 on the north and south edges, but no pin of top run 62 uses them.
 
 The supplies are on M9 straps of 1.8 um that run over the whole die height,
 VSS and VDD alternating 3 um apart, from a first VSS strap at x = 2.372 to
 4.172 um and a first VDD strap at x = 5.372 to 7.172 um. There are 40 VSS and
-39 VDD straps. The abstract gives them as the supply pins. The M8 straps
-below them, with the fill straps that top run 58 added between the pairs, are
-not pins of the abstract, and *krg_top power interface for the package*
-describes them.
+39 VDD straps in top run 62. The abstract gives them as the supply pins. The
+M8 straps below them (on each net 52 straps of 1.6 um and 52 fill straps of
+1.0 um, midway between the pairs) are not pins of the abstract, and *krg_top
+power interface for the package* describes them. Note that the routed DEF
+does mark both ends of every M8 strap as a supply pin shape at the west and
+east edges.
 
 Clocks
 ------
@@ -213,42 +223,44 @@ Clock arrival
 
 A neighbour's registers are clocked together with the block's when the chip's
 tree reaches the block's clock pin earlier by the block's mean insertion
-delay, for ``core_clk`` 536.9 ps at SS. The hand-off Liberty views hold these
+delay, for ``core_clk`` 521.8 ps at SS. The hand-off Liberty views hold these
 latencies, so a chip-level timing run with them needs nothing from the tables
-below. The figures are from the clock report of the routed top of top run 58
+below. The figures are from the clock report of the routed top of top run 62
 (``build/top/clock_report/6_final.txt``), in ps from the clock pin.
 
 .. list-table:: Mean clock arrival at the top's registers
    :header-rows: 1
 
    * - Corner
-     - ``core_clk``, all 6,259 registers
-     - ``core_clk``, 1,716 port registers
+     - ``core_clk``, all 6,263 registers
+     - ``core_clk``, 1,720 port registers
      - ``axi_clk``, all 2,892 registers
      - ``axi_clk``, 100 port registers
    * - SS
-     - 536.9
-     - 541.0
-     - 584.3
-     - 582.4
+     - 521.8
+     - 526.9
+     - 508.5
+     - 509.0
    * - TT
-     - 388.3
-     - 392.0
-     - 410.2
-     - 410.1
+     - 377.1
+     - 381.9
+     - 366.5
+     - 364.2
    * - FF
-     - 303.5
-     - 306.5
-     - 311.6
-     - 312.9
+     - 294.4
+     - 298.6
+     - 287.8
+     - 283.1
 
 Budgets count from the mean of all the top's registers on the clock, and the
-mean of the port registers alone is within 4.1 ps of it. Sign-off requires
+mean of the port registers alone is within 5.1 ps of it. Sign-off requires
 every register on a port path to lie within 5% of the period of that mean at
 every corner, which is 33.3 ps for ``core_clk`` and 66.7 ps for ``axi_clk``.
 Note that the limit applies to each register's distance from the mean and not
 to the spread between the earliest and the latest, which exceeds 33.3 ps on
-``core_clk`` at every corner. Top run 58 meets the limit at all three corners.
+``core_clk`` at every corner. Top run 62 meets the limit at all three
+corners, with the least room on ``core_clk`` at SS (31.2 ps, the west strip's
+``u_distributor.data_q[59]``).
 
 .. list-table:: Port registers against the mean
    :header-rows: 1
@@ -259,27 +271,28 @@ to the spread between the earliest and the latest, which exceeds 33.3 ps on
      - ``axi_clk`` earliest to latest (spread)
      - ``axi_clk`` farthest from the mean, limit 66.7
    * - SS
-     - 513.8 to 554.1 (40.3)
-     - 23.1
-     - 580.2 to 586.7 (6.5)
-     - 4.2
+     - 490.6 to 541.7 (51.1)
+     - 31.2
+     - 494.8 to 530.2 (35.4)
+     - 21.6
    * - TT
-     - 371.3 to 406.7 (35.4)
-     - 18.4
-     - 408.8 to 412.9 (4.1)
-     - 2.7
+     - 356.1 to 397.8 (41.8)
+     - 21.0
+     - 353.2 to 378.2 (25.0)
+     - 13.3
    * - FF
-     - 282.5 to 325.6 (43.1)
-     - 22.1
-     - 310.9 to 315.9 (5.0)
-     - 4.4
+     - 267.3 to 315.4 (48.2)
+     - 27.1
+     - 273.6 to 293.6 (20.0)
+     - 14.2
 
 The partitions' clock pins are reached earlier than the top's registers by the
-insertion delay of the partition's view, 295.2 ps at SS, 211.8 ps at TT and
-164.5 to 164.6 ps at FF. In the table below the figure in parentheses is the
-arrival at the partition's registers, pin plus view. The partitions' registers
-are therefore clocked between 3.9 ps before and 18.7 ps after the top's own
-mean, and ``u_partition2`` and ``u_partition3`` are the late ones. The
+insertion delay of the partition's view (partition run 14), 281.0 to 281.1 ps
+at SS, 203.6 to 203.7 ps at TT and 159.3 ps at FF. In the table below the
+figure in parentheses is the arrival at the partition's registers, pin plus
+view. The partitions' registers are therefore clocked between 18.3 ps before
+and 17.9 ps after the top's own mean, both at SS. ``u_partition2`` and
+``u_partition3`` are the late ones and ``u_partition0`` is the early one. The
 memories' clock pins are on ``core_clk`` as well.
 
 .. list-table:: Clock arrival at the macros' clock pins
@@ -290,29 +303,29 @@ memories' clock pins are on ``core_clk`` as well.
      - TT
      - FF
    * - ``u_partition0/core_clk``
-     - 241.4 (536.7)
-     - 177.5 (389.3)
-     - 140.1 (304.7)
+     - 222.5 (503.5)
+     - 164.2 (367.9)
+     - 130.2 (289.5)
    * - ``u_partition1/core_clk``
-     - 241.3 (536.5)
-     - 173.9 (385.7)
-     - 135.1 (299.6)
+     - 242.5 (523.6)
+     - 174.7 (378.4)
+     - 135.7 (294.9)
    * - ``u_partition2/core_clk``
-     - 260.4 (555.6)
-     - 186.2 (398.0)
-     - 143.7 (308.2)
+     - 258.7 (539.7)
+     - 185.1 (388.7)
+     - 142.9 (302.2)
    * - ``u_partition3/core_clk``
-     - 258.2 (553.4)
-     - 186.8 (398.6)
-     - 145.6 (310.2)
+     - 256.5 (537.6)
+     - 185.8 (389.4)
+     - 144.9 (304.2)
    * - ``u_job_queue.u_ram.u_macro/clk``
-     - 557.0
-     - 405.6
-     - 318.6
+     - 566.8
+     - 412.2
+     - 323.4
    * - ``u_seed_table.u_ram.u_macro/clk``
-     - 566.1
-     - 413.5
-     - 326.0
+     - 564.8
+     - 411.4
+     - 323.6
 
 Reset sequencing
 ----------------
@@ -418,11 +431,13 @@ register. The shift-mode constraints (``constraints/krg_top_shift.sdc``) time
 shift and capture at ``scan_clk`` with the budgets given under Port budgets.
 At-speed capture is not constrained.
 
-The chains below are those of top run 58 over the partition of partition
-run 12 (``build/krg_top/scan_sim/chains.tsv``). The stitch of top run 58 gave
-the same chain lengths and inversions as that of top run 55. A chain marked
-inverted has an odd number of inversions between its ends, so the bit
-shifted out is the complement of the bit shifted in.
+The chains below are those of top run 62 over the partition of partition
+run 14, traced through both final netlists by the chain tracing of
+``scripts/scan_shift_sim.py``. The traced lengths agree with the stitch logs,
+and the table equals the ``build/krg_top/scan_sim/chains.tsv`` that checks
+run 5 wrote for top run 61. A chain marked inverted has an odd number of
+inversions between its ends, so the bit shifted out is the complement of the
+bit shifted in.
 
 .. list-table::
    :header-rows: 1
@@ -435,12 +450,12 @@ shifted out is the complement of the bit shifted in.
    * - 0
      - top
      - ``core_clk``
-     - 3,129
+     - 3,131
      - yes
    * - 1
      - top
      - ``core_clk``
-     - 3,130
+     - 3,132
      - no
    * - 2, 3
      - top
@@ -458,16 +473,18 @@ shifted out is the complement of the bit shifted in.
      - 2,737
      - yes
 
-That is 9,151 flops at the top and 21,891 in each partition, 96,715 in all.
-The longest chain has 3,130 flops, so one load at ``scan_clk`` takes 31.3 us.
+That is 9,155 flops at the top and 21,891 in each partition, 96,719 in all.
+The longest chain has 3,132 flops, so one load at ``scan_clk`` takes 31.3 us.
 Chains are stitched by location after the first global placement, so their
 lengths, order and inversions can change with every layout run. Pattern
 generation must take them from the stitch log of the run that is taped out.
 
 ``make scan-sim`` simulates a shift through every chain of both levels' final
-netlists and compares what comes out with what went in. On top run 58 it
-passed all 36 chains of the top, and on partition run 11, whose layout
-partition run 12 keeps, all 8 of the partition. Capture is not simulated.
+netlists and compares what comes out with what went in. It passed all 36
+chains of the top on top run 61 and all 8 of the partition on partition run 14
+(``runs/checks_05_release11.rst``). The shift has not been simulated on top
+run 62, whose routed ECO left the chains as they were. Capture is not
+simulated.
 
 Bump map and supply current
 ---------------------------
@@ -475,8 +492,9 @@ Bump map and supply current
 The block is fed from a flip-chip bump array over the whole die. *krg_top
 power interface for the package* describes the array, the straps and via
 arrays, and the strap table that ``make strap-plan`` writes for the package
-design. Its figures are those of top run 58 over partition run 12, and the
-figures here agree with it.
+design. Its figures are those of top run 58 over partition run 12. The
+current figures here are those of top run 62 over partition run 14, 0.3%
+below that document's.
 
 The array has 5 columns and 13 rows at a 50 um pitch in both directions,
 centred on the die. The bump in column c and row r is centred at
@@ -490,39 +508,40 @@ opening are for the package design to set within it.
 
 The current below is the power at the workload (TT) over the 0.7 V supply,
 shared evenly among the bumps and among each partition's supply pins. The
-power is that of the sign-off of top run 58, which counts each partition at
-the 126.5 mW of partition run 12 (the layout of partition run 11), so the
-top's own cells and memories take the remaining 34.2 mW. In the partition's
-abstract each M6 supply strap is cut into pins of up to 10.8 um, one on each
-of the top's M7 via stacks, which gives 209 VDD and 198 VSS pins a partition.
+power is 538.6 mW from the power check of top run 62's sign-off, which counts
+each partition at the 126.1 mW of partition run 14, so the top's own cells
+and memories take the remaining 34.1 mW. In the partition's abstract of
+partition run 14 each M6 supply strap is cut into pins of up to 10.8 um, one
+on each of the top's M7 via stacks, which gives 209 VDD and 198 VSS pins a
+partition.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (top run 58, partition run 12)
+   * - Figure (top run 62, partition run 14)
      - Workload
      - 1.25 x workload
    * - Power of the top's own cells and memories
-     - 34.2 mW
-     - 42.8 mW
-   * - Power of four partitions (4 x 126.5 mW)
-     - 505.9 mW
-     - 632.4 mW
+     - 34.1 mW
+     - 42.6 mW
+   * - Power of four partitions (4 x 126.1 mW)
+     - 504.5 mW
+     - 630.6 mW
    * - Power in all
-     - 540.1 mW
-     - 675.2 mW
+     - 538.6 mW
+     - 673.2 mW
    * - Current in each rail (VDD, VSS)
-     - 772 mA
-     - 965 mA
+     - 769 mA
+     - 962 mA
    * - Current in a VDD bump (33 bumps)
-     - 23.4 mA
-     - 29.2 mA
+     - 23.3 mA
+     - 29.1 mA
    * - Current in a VSS bump (32 bumps)
-     - 24.1 mA
+     - 24.0 mA
      - 30.1 mA
    * - Current of one partition, each rail
-     - 180.7 mA
-     - 225.9 mA
+     - 180.2 mA
+     - 225.2 mA
    * - Current in a partition VDD pin (209 a partition)
      - 0.86 mA
      - 1.08 mA
@@ -532,7 +551,8 @@ of the top's M7 via stacks, which gives 209 VDD and 198 VSS pins a partition.
 
 The grid must keep the static drop within 3% a rail at 1.25 times the
 workload, and the top's sign-off allows 1.8% of that at the workload. Both
-pass on top run 58. The top's sign-off reads its worst drop in the north
+pass on top run 58, and the drop has not been computed again on top run 62.
+The top's sign-off reads its worst drop in the north
 strip beyond the last bump row, at a memory clock buffer on the north edge
 (VDD) and at the job queue (VSS). ``make ir-combine`` adds the partition's
 own drop to the top's at each partition (``runs/power_03_ir125.rst``).
@@ -734,11 +754,12 @@ Open items
 
 The sign-off status of both levels stands at the head of the README, with its
 table of targets. ``signoff/pending`` lists what sign-off leaves open, with
-figure and cause, and it is empty since top run 58. These items are still
-open for integration:
+figure and cause, and it is empty again since top run 62. These items are
+still open for integration:
 
-* The top's setup margin is small: +2.9 ps at SS in top run 61, on a NoC
-  input whose hold buffers for the fast corner cost it at the slow one. A
+* The top's setup margin is small: +2.9 ps at SS in top run 62, as in top
+  run 61, on a NoC input (``noc_data[341]``) whose hold buffers for the fast
+  corner cost it at the slow one. A
   first build with the spares and without ``beat_ready``'s own registers
   missed by 3.4 ps on the seed table's write data
   (``runs/spares_01_clusters.rst``).
