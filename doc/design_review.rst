@@ -8,7 +8,7 @@ plan. Every bench run named here passes in the sign-off command's bench check
 at both levels, and both protocol models run without error. The top's port
 skew (R14), its sign-off timing (R17) and its static drop (R31) are judged
 in the top's whole sign-off run, which passes on top run 58 (release 1.0)
-and top run 61 (release 1.1). R22 to R26 came
+and top runs 61 and 62 (release 1.1). R22 to R26 came
 from the routed top's sign-off and flat timing.
 
 .. list-table::
@@ -380,6 +380,6 @@ from the routed top's sign-off and flat timing.
        (``flow/scripts/top_eco_shift.tcl``): one buffer each on
        ``axi_rresp[1]`` and ``axi_bresp[1]``, which the layout tool read at
        +4.4 ps, now +17.8 ps. The stricter reading stays in the flat check.
-     - ``make flat-timing`` on top run 62 (shift FF hold +17.8 ps on the
-       layout flow's parasitics) and in the clean-checkout release run on
-       sign-off's (``runs/release_05.rst``).
+     - ``make flat-timing FLAT_FROM=signoff`` on top run 62 (checks run 6:
+       shift FF hold at the top +9.5 ps, at ``axi_rvalid``), and top run
+       62's whole sign-off (``runs/top_17_signoff.rst``).

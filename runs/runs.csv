@@ -63,4 +63,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 60,top,final,-3.4,-6.3,9.5,23,0,,23445,31 spare clusters (403 cells) within 30.5 um of every register; sign-off setup misses at the seed table's write data
 14,partition,final,21.2,0.0,7.3,,0,15837,79195,whole sign-off PASS (30 checks) with 67 spare clusters; IR 0.48%; record renewed
 61,top,final,2.9,0.0,10.7,,0,6498,23480,revision field, beat_ready registers and 31 spare clusters; whole sign-off PASS (31 checks); IR 1.53%/1.49%; record renewed
-62,top,final,2.9,0.0,10.7,,0,6499,23480,routed ECO with a shift-mode hold pass (two buffers at axi_rresp[1] and axi_bresp[1]); whole sign-off PASS (31 checks); flat shift FF hold +17.8 ps on the layout flow's parasitics
+62,top,final,2.9,0.0,10.7,,0,6499,23480,routed ECO with a shift-mode hold pass (two buffers at axi_rresp[1] and axi_bresp[1]); whole sign-off PASS (31 checks); flat shift FF hold +9.5 ps on sign-off's parasitics (checks run 6)

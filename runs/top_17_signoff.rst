@@ -80,7 +80,8 @@ SIGNOFF PASS:
      - +60.8 ps, +70.7 ps
    * - Flat timing, shift FF hold at the top
      - -4.2 ps (sign-off's parasitics)
-     - +17.8 ps (layout flow's parasitics); sign-off's in ``runs/checks_06_release11.rst``
+     - +9.5 ps at ``axi_rvalid`` (sign-off's parasitics,
+       ``runs/checks_06_release11.rst``)
    * - Static drop, VDD and VSS
      - 1.53%, 1.49%
      - 1.53%, 1.49%
