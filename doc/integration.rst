@@ -19,11 +19,9 @@ candidate, over the partition of partition run 14. The top's abstract in
 ``views/lef/krg_top.lef`` has top run 62's pin shapes.
 
 Some figures have not been measured again and are still release 1.0's, of
-top run 58 and partition run 12: the static drop (Bump map and supply
-current), the memories' share of the power (SRAM power and timing), the DRC
-sample under Open items, and the run named for the committed views, the
-reference registers and the flat timing figures under Hand-off views. Spare
-cells are described at the end.
+top run 58 and partition run 12: the memories' share of the power (SRAM
+power and timing) and the extra DRC draws under Open items. Spare cells are
+described at the end.
 
 Pin map by edge
 ---------------
@@ -551,7 +549,7 @@ partition.
 
 The grid must keep the static drop within 3% a rail at 1.25 times the
 workload, and the top's sign-off allows 1.8% of that at the workload. Both
-pass on top run 58, and the drop has not been computed again on top run 62.
+pass on top run 62 (its whole sign-off run, and checks run 6).
 The top's sign-off reads its worst drop in the north
 strip beyond the last bump row, at a memory clock buffer on the north edge
 (VDD) and at the job queue (VSS). ``make ir-combine`` adds the partition's
@@ -560,7 +558,7 @@ own drop to the top's at each partition (``runs/power_03_ir125.rst``).
 .. list-table::
    :header-rows: 1
 
-   * - Static drop, worst point (top run 58, partition run 12)
+   * - Static drop, worst point (top run 62, partition run 14)
      - VDD
      - VSS
      - Limit
@@ -570,11 +568,11 @@ own drop to the top's at each partition (``runs/power_03_ir125.rst``).
      - 1.8%
    * - Both levels added, 1.25 x workload, top's own cells
      - 1.91%
-     - 1.86%
+     - 1.87%
      - 3%
    * - Both levels added, 1.25 x workload, worst partition (``u_partition2``)
      - 1.33%
-     - 1.37%
+     - 1.34%
      - 3%
 
 SRAM power and timing
@@ -624,7 +622,7 @@ Hand-off views
 that lists them. Each view is taken from the final database of its level, so
 it shows the layout that sign-off judged. Each path is also a make target of
 its own, such as ``make build/handoff/lib/krg_top_slow.lib``. The views
-committed in ``views/`` are those of top run 58 and partition run 12.
+committed in ``views/`` are those of top run 62 and partition run 14.
 
 .. list-table::
    :header-rows: 1
@@ -692,9 +690,12 @@ parasitics and written back by OpenSTA's ``write_sdc``, so they source nothing
 and hold only numbers. A port budget counts from the clock pin of the register
 nearest the mean clock arrival at all three corners (``-reference_pin``), so
 the files are meant for the final netlist with its parasitics. In the
-constraints of top run 58 the reference registers are ``row_seed_q[3][122]``
-for ``core_clk``, ``u_axi_slave.prime_value_q[28][17]`` for ``axi_clk`` and
-``row_seed_q[3][7]`` for ``scan_clk``.
+constraints of top run 62 the reference registers are ``row_bad_q[0]``
+for ``core_clk``, ``u_axi_slave.prime_value_q[38][21]`` for ``axi_clk`` and
+``u_seed_table.data_seed_q[221]`` for ``scan_clk``. Note that timers differ
+in which arrival of a reference register they take for an output's hold:
+OpenSTA takes the early one, and the flat check below the late one, which
+is about 40 ps later at FF. The flat check keeps the stricter reading.
 ``scripts/compare_sdc.py`` loads each written file and the constraints that
 it came from into OpenSTA on the final netlist and compares clocks, port
 delays by port and clock, exceptions and case analysis. Any difference fails
@@ -710,16 +711,14 @@ the sessions take the layout flow's netlists and parasitics. ``make
 signoff`` runs them with ``FLAT_FROM=signoff``, on the netlists and the
 extraction of each corner that the levels' own sign-off runs used.
 
-On top run 58 flat timing passes in both modes at both corners
-(``build/krg_top/flat_timing/summary.tsv``). With sign-off's netlists and
-parasitics the worst setup slack is +1.6 ps at ``u_partition0``'s
-``u_output.skid_data_q[267]`` (SS), and the worst hold slack +6.9 ps inside
-the partitions (FF). From the top's ``core_reset_east_q`` through
-``u_partition0``'s ``beat_ready`` to ``u_output.out_data_q[193]``, flat
-timing gives +2.4 ps at SS, and the top's sign-off, which times the
-partition by its Liberty view, reads +2.2 ps at ``u_partition0/beat_ready``.
-With the layout flow's parasitics the same paths read some ps more
-(+6.9 ps on the second).
+On top run 62 flat timing passes in both modes at both corners
+(``build/krg_top/flat_timing/summary.tsv``, checks run 6). With sign-off's
+netlists and parasitics the worst setup slack is +1.0 ps at the NoC input
+register ``u_distributor.data_q[341]`` (SS), where the top's sign-off reads
++2.9 ps. The worst hold slack is +7.3 ps inside the partitions (FF), and
++9.5 ps at the top's output ``axi_rvalid`` in shift mode (FF). On top run
+61 that mode missed hold by 4.2 ps at ``axi_rresp[1]``, which the routed
+ECO's shift pass now repairs (design review R38).
 
 Sign-off holds the abstracts, the Liberty views and the constraints of both
 levels equal to the ones just built (``[[rebuilt]]``), against the copies in
@@ -765,8 +764,8 @@ still open for integration:
   (``runs/spares_01_clusters.rst``).
 * The memories' power and timing rest on the figures taken as given (SRAM
   power and timing).
-* Sign-off's DRC of the top is sampled. On top run 58 it covered 303 of the
-  die's 1,512 windows, with no violation, and two further draws of 303
-  passed too (``runs/drc_01_seeds.rst``); the draws may overlap. Its LVS traces the metal and vias to
+* Sign-off's DRC of the top is sampled. On top run 62 it covered 303 of the
+  die's 1,512 windows, with no violation, and on top run 58 two further
+  draws of 303 passed too (``runs/drc_01_seeds.rst``); the draws may overlap. Its LVS traces the metal and vias to
   the pins of the cells and the partitions and extracts no device, because the
   kit has no LVS deck.
