@@ -9,12 +9,16 @@ levels, from which ``make layout`` rebuilds the routed databases and
 Release 1.1
 -----------
 
+Release 1.1 is the sign-off state of commit ``bd06279``. The commits after
+it change only documents, run records and the generator of the integration
+notes' pin table (``scripts/pin_ranges.py``). Both levels are signed off. Each
+passed a whole run with ``--record`` in the project's build, and one
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+``bd06279`` passed the release bars at both levels and every own check
+(``runs/release_05.rst``, 192 minutes).
+
 Release 1.1 prepares the block for metal-only fixes. Nothing else in its
-function changes. Its sign-off runs are on commit ``7d951b3``; the later
-commits change only documents, run records and the pending list. It is a
-candidate, not released: one own check, flat timing across the levels,
-fails (below), and the clean checkout run had not finished when these notes
-were written.
+function changes.
 
 * Spare cell clusters at both levels: 67 of 13 cells in each partition (871
   cells) and 31 in the top (403 cells), every register within 25 um and
@@ -31,6 +35,12 @@ were written.
 * A digest of each level's base layers under ``views/base``, held equal by
   ``[[rebuilt]]``, and the layout's thread counts fixed in the Makefile, so
   that every rebuild proves that it gives the released base.
+* The top's routed ECO has a second pass in shift mode, which mends the
+  outputs whose hold only that mode sees (design review R38). The first
+  layout of this release, top run 61, missed hold by 4.2 ps at
+  ``axi_rresp[1]`` in flat timing. Top run 62 adds one buffer each to
+  ``axi_rresp[1]`` and ``axi_bresp[1]``, and no other figure of sign-off
+  moved.
 
 Verdicts
 ~~~~~~~~
@@ -40,15 +50,23 @@ Verdicts
 
    * - Level
      - Whole run with ``--record`` (project build)
-     - ``make signoff SIGNOFF_FLAGS=--release`` (clean checkout of ``7d951b3``)
+     - ``make signoff SIGNOFF_FLAGS=--release`` (clean checkout of ``bd06279``)
    * - ``krg_partition``
      - SIGNOFF PASS, partition run 14, 30 checks
        (``runs/partition_12_signoff.rst``)
      - SIGNOFF PASS with the release bars, 30 checks, its six planted
        faults caught, record 19 of 19 within the bar
    * - ``krg_top``
-     - SIGNOFF PASS, top run 61, 31 checks (``runs/top_16_signoff.rst``)
-     - not finished when these notes were written
+     - SIGNOFF PASS, top run 62, 31 checks, 12 planted faults caught
+       (``runs/top_17_signoff.rst``)
+     - SIGNOFF PASS with the release bars, 31 checks, its twelve planted
+       faults caught, record 18 of 18 within the bar
+
+The own checks passed on the layouts of partition run 14 and top run 62
+(checks run 6, ``runs/checks_06_release11.rst``): equivalence, scan shift
+through all 36 chains, flat timing, the IR combination, and the floorplan,
+SLVT, revision field and spare checks. The clean checkout run
+passed the same own checks with the same figures.
 
 Margins against release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -67,7 +85,8 @@ Margins against release 1.0
      - +2.9 ps, +10.7 ps
    * - Flat timing, setup and hold
      - +1.6 ps, +6.9 ps
-     - +1.0 ps, -4.2 ps (shift mode, FF, ``axi_rresp[1]``)
+     - +1.0 ps, +7.3 ps (in the partitions; the top's own worst is +9.5 ps,
+       shift mode, FF, ``axi_rvalid``)
    * - Static drop, partition
      - 0.51%
      - 0.48%
@@ -91,23 +110,17 @@ The top's worst setup path is now a NoC input (``noc_data[341]`` to
 ``u_distributor.data_q[341]``), whose hold buffers for the fast corner cost
 it at the slow one. The four ``beat_ready`` pins have +88 to +152 ps.
 
-What fails and what is not covered
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+What is not covered
+~~~~~~~~~~~~~~~~~~~
 
-Flat timing across the levels, on sign-off's netlists and parasitics,
-misses hold by 4.2 ps at the output ``axi_rresp[1]`` in shift mode at FF
-(``runs/checks_05_release11.rst``). The constraints written for the chip
-count every ``scan_clk`` output budget from one register whose clock arrives
-25 ps after the mean at FF, where sign-off counts from the mean and reads
-+41.4 ps. The miss stands in ``signoff/pending``. Equivalence, scan shift,
-the IR combination and the floorplan, SLVT, revision field and spare checks
-pass.
-
-The rest is as in release 1.0 (below): DRC is sampled, LVS extracts no
-device, and the memories' figures are taken as given. The top's setup margin is
-still small (+2.9 ps). The four-state reset simulation (``make fourstate``)
-runs in CI, not in ``make signoff``; its planted fault is
-``fourstate_valid_reset_dropped``.
+As in release 1.0 (below), DRC is sampled, LVS extracts no device, and the
+memories' figures are taken as given. The top's setup margin is still small
+(+2.9 ps), and flat timing's is smaller (+1.0 ps). The four-state reset
+simulation (``make fourstate``) runs in CI, not in ``make signoff``; its
+planted fault is ``fourstate_valid_reset_dropped``. A second draw of
+mutants at the top (``--seed 2``, on the RTL of this release) left four
+survivors in partition code that have not been followed up
+(``runs/bench_01_ready_proof.rst``).
 
 Release 1.0
 -----------

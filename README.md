@@ -9,20 +9,22 @@ with the matching beat of the key's stored half, which arrives from the NoC.
 The block is four identical hardened partitions of four cores each under a top
 level, built for ASAP7 at 1.5 GHz.
 
-![Top level after routing (top run 61): four partitions in a column, the west strip with the clock entry, the SRAMs in the north strip, M9 straps across the die](runs/top_final.png)
+![Top level after routing (top run 62): four partitions in a column, the west strip with the clock entry, the SRAMs in the north strip, M9 straps across the die](runs/top_final.png)
 
-The repository holds release 1.1 as a candidate (`doc/release.rst`); the
-last release is 1.0, commit `3baf501`. Release 1.1 adds spare cell
-clusters at both levels and a metal-programmable revision field in the ID
-register, so that the next fix can change only the metal and via layers,
-and gives each partition's `beat_ready` a register of its own. The
-partition's whole sign-off run gave SIGNOFF PASS (partition run 14,
-`runs/partition_12_signoff.rst`), and so did the top's (top run 61,
-`runs/top_16_signoff.rst`), with the four partitions as hardened blocks that
-draw their own run's power. One own check fails: flat timing across the
-levels misses hold by 4.2 ps at one output in shift mode at FF, against the
-constraints written for the chip (`signoff/pending`), so release 1.1 is
-not released yet.
+This is release 1.1 of the block (`doc/release.rst`), the sign-off state of
+commit `bd06279`; the commits after it change only documents, run records
+and the generator of the integration notes' pin table
+(`scripts/pin_ranges.py`). Release 1.1 adds spare cell clusters at both levels and a
+metal-programmable revision field in the ID register, so that the next fix
+can change only the metal and via layers, and gives each partition's
+`beat_ready` a register of its own. Both levels are signed off: one
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout of `bd06279` gave
+SIGNOFF PASS with the release bars at both levels and passed every own
+check (`runs/release_05.rst`). The whole runs with `--record` in the
+project's build are partition run 14 (`runs/partition_12_signoff.rst`) and
+top run 62 (`runs/top_17_signoff.rst`), with the four partitions as
+hardened blocks that draw their own run's power. Release 1.0 is commit
+`3baf501`.
 
 **RTL**: the RTL was frozen at commit `c84ca01` and changed twice since: at
 `4a4df08`, for setup misses that layout could not fix (row stages, seed table
@@ -35,15 +37,16 @@ and R37). `make ready-proof` proves the new output stage equal to release
 **Open**: DRC is sampled (a share of the windows each run), LVS traces metal
 to pins without device extraction because the kit has no LVS deck, and the
 memories' power and timing are the figures taken as given, so the drop and
-power figures are estimates. The top's setup margin is small (+2.9 ps).
+power figures are estimates. The top's setup margin is small (+2.9 ps), and
+so is flat timing's (+1.0 ps setup, +9.5 ps hold).
 
 ## Targets
 
 Figures of the partition come from its whole sign-off run 14, those of the
-top and the bench from its whole run 61, and those of the own checks from
-checks run 5, all on the layouts that commit `7d951b3` rebuilds (its clean
-checkout run gave both levels' base digests and views again,
-`runs/release_04.rst`).
+top and the bench from its whole run 62, and those of the own checks from
+checks run 6, all on the layouts that commit `bd06279` rebuilds
+(its clean checkout run gave both levels' base digests, views and recorded
+figures again, `runs/release_05.rst`).
 
 | Target | Specification | Partition | Top |
 |---|---|---|---|
@@ -54,7 +57,7 @@ checkout run gave both levels' base digests and views again,
 | Port registers near the mean clock arrival (5% of the period) | <= 33.3 ps | 22.2 ps | 30.7 ps (`core_clk` at FF, the worst corner) |
 | Clock-pin slew at TT, as sign-off's clocks check judges it | <= 60 ps | 44.1 ps | 38.8 ps |
 | Static IR drop at the workload, partitions' current included at the top | partition 0.6%, top 1.8% | 0.48% | 1.53% VDD, 1.49% VSS |
-| Both levels' drops added at 1.25 times the workload (`make ir-combine`) | <= 3% | | 1.91% VDD, 1.87% VSS (`runs/checks_05_release11.rst`) |
+| Both levels' drops added at 1.25 times the workload (`make ir-combine`) | <= 3% | | 1.91% VDD, 1.87% VSS (`runs/checks_06_release11.rst`) |
 | Router violations | 0 | 0 | 0 |
 | DRC (sampled windows) | 0 | 0 (59 of 294 windows) | 0 (303 of 1,512 windows) |
 | LVS | clean | pass | pass |
@@ -73,7 +76,7 @@ checkout run gave both levels' base digests and views again,
 | Power at the workload (TT) | estimate 250 mW for the block | 126.1 mW | 538.6 mW for the block |
 | Coverage (lines, branches) | >= 90% | 99.7%, 98.6% | 99.6%, 99.0% |
 | Mutants caught (all, control) | >= 85%, 70% | 93%, 90% | 90%, 95% (survivors in `tb/README.rst`) |
-| Own checks on the final netlists | pass | equivalence, scan shift (8 chains) pass | equivalence, scan shift (36 chains) and the IR combination pass; flat timing on sign-off's netlists and parasitics **fails** by 4.2 ps of hold at `axi_rresp[1]` in shift mode at FF against the written constraints (setup +1.0 ps; `runs/checks_05_release11.rst`, pending) |
+| Own checks on the final netlists | pass | equivalence, scan shift (8 chains) pass | equivalence, scan shift (36 chains), the IR combination and flat timing on sign-off's netlists and parasitics pass (flat setup +1.0 ps, hold +9.5 ps in shift mode at FF; `runs/checks_06_release11.rst`) |
 
 Every figure names the run that made it; the table of runs is
 `runs/runs.csv` and the sign-off figures are in `runs/signoff.csv`. The
