@@ -14,8 +14,8 @@ its own for each partition's ``beat_ready``, and its routed ECO has a second
 pass in shift mode. Every pin stays in its region of its edge, but the pin
 placer orders the pins within a region after global placement, so many pins
 moved along their edge. The pin positions, clock arrivals, scan chains and
-supply current below were measured on top run 62, the release 1.1
-candidate, over the partition of partition run 14. The top's abstract in
+supply current below were measured on top run 62, the layout of release
+1.1, over the partition of partition run 14. The top's abstract in
 ``views/lef/krg_top.lef`` has top run 62's pin shapes.
 
 Some figures have not been measured again and are still release 1.0's, of
