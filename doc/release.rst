@@ -118,9 +118,11 @@ memories' figures are taken as given. The top's setup margin is still small
 (+2.9 ps), and flat timing's is smaller (+1.0 ps). The four-state reset
 simulation (``make fourstate``) runs in CI, not in ``make signoff``; its
 planted fault is ``fourstate_valid_reset_dropped``. A second draw of
-mutants at the top (``--seed 2``, on the RTL of this release) left four
-survivors in partition code that have not been followed up
-(``runs/bench_01_ready_proof.rst``).
+mutants at the top (``--seed 2``, on the RTL of this release) passed both
+bars but left four survivors in partition code. Three of them show bench
+gaps that no test covers yet: a prime of 28 bits or fewer on every slot,
+a bad job with stored beats on every slot, and an upper bound on
+PERMUTATIONS (``tb/README.rst``, Survivors).
 
 Release 1.0
 -----------
