@@ -101,11 +101,12 @@ FLAT_TOP_SDC = $(HANDOFF)/sdc
 # of each level's whole sign-off run, extracted for each corner. make signoff
 # takes the second.
 FLAT_FROM ?= layout
+FLAT_TOP_SIGNOFF ?= build/signoff/krg_top
 ifeq ($(FLAT_FROM),signoff)
 flat_partition_netlist = build/signoff/krg_partition/layout/final.v
-flat_top_netlist = build/signoff/krg_top/layout/final.v
+flat_top_netlist = $(FLAT_TOP_SIGNOFF)/layout/final.v
 flat_partition_spef = build/signoff/krg_partition/parasitics/$(1).spef
-flat_top_spef = build/signoff/krg_top/parasitics/$(1).spef
+flat_top_spef = $(FLAT_TOP_SIGNOFF)/parasitics/$(1).spef
 else
 flat_partition_netlist = $(PARTITION_FINAL).v
 flat_top_netlist = $(TOP_FINAL).v

@@ -24,6 +24,8 @@ HANDOFF_LEVELS := krg_partition krg_top
 HANDOFF_MODES := func shift
 krg_partition_HANDOFF_RESULTS = $(HANDOFF_BUILD)/krg_partition/orfs/results/asap7/krg_partition/base
 krg_top_HANDOFF_RESULTS = $(HANDOFF_BUILD)/krg_top/orfs/results/asap7/krg_top/base
+krg_partition_HANDOFF_DEF = $(HANDOFF_BUILD)/krg_partition/6_final.def
+krg_top_HANDOFF_DEF = $(HANDOFF_BUILD)/krg_top/6_final.def
 HANDOFF_PARTITION_VIEWS = $(HANDOFF_BUILD)/krg_partition/abstract
 
 # Sign-off's corners, and the partition flow's names for its views at each
@@ -62,11 +64,14 @@ HANDOFF_COMMITTED := $(foreach level,$(HANDOFF_LEVELS),lef/$(level).lef \
 
 HANDOFF_CHECKS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),handoff-sdc-check-$(level)_$(mode)))
 
-.PHONY: handoff-build handoff-views handoff-sdc-check $(HANDOFF_CHECKS)
+.PHONY: handoff-build handoff-top handoff-views handoff-sdc-check $(HANDOFF_CHECKS)
 handoff: $(HANDOFF_LAYOUT)
 	$(MAKE) --no-print-directory handoff-build
 
 handoff-build: $(HANDOFF_VIEWS) $(HANDOFF)/README.txt
+
+# The top's views alone, for a layout of the top that reuses the partition's
+handoff-top: $(foreach view,$(HANDOFF_VIEWS),$(if $(findstring /krg_top,$(view)),$(view)))
 
 handoff-views: handoff-build
 	for view in $(HANDOFF_COMMITTED); do \
@@ -122,9 +127,13 @@ endef
 # Digest of the base layers: every instance with its master, place and
 # orientation, fill, taps and spares included. A metal-only change must
 # leave it as it is.
-$(HANDOFF)/base/%.base.txt: $(HANDOFF_BUILD)/%/6_final.def scripts/base_digest.py
+$(HANDOFF)/base/krg_partition.base.txt: $(krg_partition_HANDOFF_DEF) scripts/base_digest.py
 	mkdir -p $(dir $@)
-	python3 scripts/base_digest.py $< --design $* --out $@
+	python3 scripts/base_digest.py $< --design krg_partition --out $@
+
+$(HANDOFF)/base/krg_top.base.txt: $(krg_top_HANDOFF_DEF) scripts/base_digest.py
+	mkdir -p $(dir $@)
+	python3 scripts/base_digest.py $< --design krg_top --out $@
 
 # Abstracts. The partition's come from its own flow (partition-abstract).
 # The top's supply pins are its whole M9 straps, and the same session writes
@@ -189,7 +198,7 @@ HANDOFF_COMPARE = python3 scripts/compare_sdc.py --sta '$(STA)' --netlist $(HAND
   --work $(HANDOFF_WORK)/compare constraints/$(1)_$(2).sdc
 
 define handoff_mode
-$(HANDOFF)/sdc/$(1)_$(2).sdc: $(HANDOFF_BUILD)/$(1)/6_final.def $(HANDOFF)/netlist/$(1).v \
+$(HANDOFF)/sdc/$(1)_$(2).sdc: $$($(1)_HANDOFF_DEF) $(HANDOFF)/netlist/$(1).v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(1)_$(corner).spef) $$(wildcard constraints/*.sdc) \
     scripts/handoff_sdc.tcl scripts/compare_sdc.py
 	mkdir -p $$(dir $$@) $(HANDOFF_WORK)
