@@ -104,6 +104,7 @@ def main():
     parser.add_argument("--radius", type=float, required=True, help="largest register to cluster distance, um")
     parser.add_argument("--lef", nargs="*")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--fix", help="a fix's spare plan (instance pin net lines): those pins may leave the ties")
     args = parser.parse_args()
 
     failures = []
@@ -186,7 +187,13 @@ def main():
         for instance, pin in connections:
             if instance in spares:
                 on_net[(instance, pin)] = net
-    bad_inputs, bad_outputs = [], []
+    used = {}
+    if args.fix:
+        with open(args.fix) as handle:
+            listed = re.findall(r"^\s*(spare_c\d+_\w+)\s+(\w+)\s+(\S+)\s*$", handle.read(), re.M)
+        used = {(name, pin): net for name, pin, net in listed}
+        check(bool(used), f"spare pins listed by the fix in {args.fix}")
+    bad_inputs, bad_outputs, bad_used = [], [], []
     for name in sorted(spares):
         master = components[name][0]
         cluster = CLUSTER.match(name)
@@ -194,6 +201,12 @@ def main():
         tie_cell = master.startswith("TIE")
         for pin, direction in pins.get(master, {}).items():
             net = on_net.get((name, pin))
+            if (name, pin) in used:
+                planned = used[(name, pin)]
+                # A pin that the fix ties to its own cluster's high tie names that net
+                if net is None or (net != planned if planned in ties else net in ties):
+                    bad_used.append(f"{name}/{pin} on {net}")
+                continue
             if direction == "OUTPUT" and not tie_cell:
                 if net is not None:
                     bad_outputs.append(f"{name}/{pin} on {net}")
@@ -201,6 +214,9 @@ def main():
                 bad_inputs.append(f"{name}/{pin} on {net}")
     check(not bad_inputs, f"spare inputs and tie outputs on their cluster's tie nets ({len(bad_inputs)} not: {bad_inputs[:4]})")
     check(not bad_outputs, f"spare outputs open ({len(bad_outputs)} not: {bad_outputs[:4]})")
+    if args.fix:
+        note(f"spare pins used by the fix: {len(used)}")
+        check(not bad_used, f"every pin that the fix lists on a net of the fix ({len(bad_used)} not: {bad_used[:4]})")
     loose = sorted(n for n in spares if components[n][1] != "FIXED")
     check(not loose, f"every spare FIXED ({len(loose)} not: {loose[:4]})")
 
