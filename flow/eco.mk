@@ -169,7 +169,7 @@ $(ECO_WORK)/paths/%.txt: $(ECO_WORK)/6_final.def flow/scripts/eco_paths.tcl
 	mkdir -p $(dir $@)
 	ECO_ODB=$(ECO_FINAL).odb ECO_SPEF=$(ECO_FINAL).spef ECO_MODE=$(word 1,$(subst _, ,$*)) ECO_CORNER=$(word 2,$(subst _, ,$*)) \
 	ECO_SDC=constraints/krg_top_$(word 1,$(subst _, ,$*)).sdc ECO_LIBS="$(call top_corner_libs,$(word 2,$(subst _, ,$*)))" \
-	ECO_PATH_NETS="$(ECO_PATH_NETS)" ECO_OUT=$@ \
+	ECO_PATH_NETS="$(ECO_PATH_NETS)" ECO_FROM='u_job_queue.space_q$$_DFF_P_/CLK' ECO_TO='u_axi_slave.rdata_q[3]$$_DFFE_PP_/D' ECO_OUT=$@ \
 	  $(LAYOUT_SCRIPT) -threads $(CHECK_THREADS) flow/scripts/eco_paths.tcl > $(basename $@).log 2>&1 || \
 	  { tail -5 $(basename $@).log; exit 1; }
 

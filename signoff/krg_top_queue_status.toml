@@ -114,14 +114,14 @@ to = ["u_partition*.scan_in"]
 modes = ["func"]
 reason = "scan data, captured only in shift mode, where scan_clk times it; scan_en is 0 in functional mode"
 
-# The fix changes only wires and vias. Each pin that it connects, on a spare
-# or on a cell whose load moves, gains a V1 whose M1 enclosure counts as an
-# M1 change, so the fix's own nets are excepted from the held layers; any
-# other M1 change fails.
+# The fix changes only wires and vias, on M2 to M6. Each pin that it
+# connects, on a spare or on a cell whose load moves, gains a V1 whose M1
+# enclosure counts as an M1 change, so the fix's own nets are excepted from
+# the held layers; any other M1 change fails. V6 to M9 are held whole.
 [frozen]
 start = "build/krg_top/6_final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V7", "M8", "V8", "M9"]
+layers = ["M1", "V6", "M7", "V7", "M8", "V8", "M9"]
 except = ["_21083_", "_23790_", "eco_read_data", "eco_read_data_n", "net14140", "net17037", "net23169", "spare_c002_hi", "spare_c002_lo"]
 reason = "the fix's own nets: their new and removed V1 landings on the M1 pins of the spares and of the cells whose loads move"
 

@@ -24,6 +24,12 @@ foreach net $::env(ECO_PATH_NETS) {
     }
   }
 }
+
+# The new path itself, from the queue's space flag to the read data bit
+foreach delay {max min} {
+  set path [find_timing_paths -from [get_pins $::env(ECO_FROM)] -to [get_pins $::env(ECO_TO)] -path_delay $delay]
+  puts $out [format "new path %s %s -> %s slack %.1f ps" $delay $::env(ECO_FROM) $::env(ECO_TO) [get_property $path slack]]
+}
 close $out
 
 report_checks -through [get_nets [lindex $::env(ECO_PATH_NETS) 0]] -path_delay min -digits 1 -format full_clock_expanded

@@ -1,9 +1,8 @@
 # Scratch routing session for the metal-only fix. Every routed net except the
 # fix's own becomes special wiring with its shapes unchanged, so that the
-# router sees it as fixed metal and routes only the fix's nets around it.
-# The router otherwise rips up and moves neighbours and clock trunks, which
-# wire type FIXED and dont_touch do not prevent. The database is read from
-# the DEF, because reading the .odb here crashes the router.
+# router sees it as fixed metal and routes only the fix's nets around it,
+# and neighbours and the clock trunks keep their wires exactly. Only the
+# fix's nets go back, spliced into the edited DEF (splice_nets.py).
 
 set_thread_count $::env(ECO_THREADS)
 
