@@ -184,3 +184,18 @@ eco-cone: $(ECO_NETLIST)
 	python3 scripts/eco_cone.py --base $(TOP_RESULTS)/6_final.v --patched $(ECO_NETLIST) \
 	  --liberty '$(ORFS_LIBS)/asap7sc7p5t_*_TT_*.lib*' --register 'u_axi_slave.rdata_q[3]' \
 	  --address-register u_axi_slave.read_address_q --address 0x008 | tee $(ECO_WORK)/cone.txt
+
+# Picture of the fix for its run record, and the DRC windows of its nets that
+# the sign-off draws checked: make eco-drc-windows ECO_DRC_DRAWS="folders"
+ECO_JOINED := spare_c002_aoi22_0 spare_c002_inv_0 spare_c002_tiehi_0 'u_axi_slave.rdata_q[3]$$_DFFE_PP_' \
+  'u_job_queue.space_q$$_DFF_P_' hold17043 hold23676
+ECO_DRC_DRAWS ?= $(ECO_SIGNOFF)
+
+.PHONY: eco-image eco-drc-windows
+eco-image: $(ECO_WORK)/6_final.def
+	python3 scripts/eco_map.py $< runs/eco_01_queue_status.png --lef $(SPARE_MAP_LEFS_krg_top) \
+	  --nets $(ECO_WORK)/nets.txt --joined $(ECO_JOINED) --window 9 563 41 584 --um-per-px 0.025 \
+	  --title "Release 1.2 fix, north-west corner of krg_top (x 9 to 41 um, y 563 to 584 um). Green: the cells it joins; red: the other spares of cluster c002; wires M2 blue, M3 magenta, M4 yellow, M5 cyan, M6 orange; vias white"
+
+eco-drc-windows: $(ECO_WORK)/6_final.def
+	$(PYTHON_EXE) scripts/drc_windows.py $< --nets $(ECO_WORK)/nets.txt --draws $(ECO_DRC_DRAWS)
