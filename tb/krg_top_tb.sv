@@ -1076,8 +1076,10 @@ module krg_top_tb;
           fail($sformatf("lane %0d slot %0d holds %0d of %0d credits after the drain", p, s, credits[p][s], region));
     expect_register(DISPATCHED, jobs_accepted, "DISPATCHED");
     expect_register(ERROR_COUNT, bad_jobs_accepted, "ERROR_COUNT");
+    // Exact, because a limb completes only the permutations whose words the sampler read. The hold
+    // stops the next one while words are unread, and the limb's end drops it in the cycle after the last read.
     axi_read(PERMUTATIONS, value);
-    if (value < permutations_needed)
+    if (value != permutations_needed)
       fail($sformatf("PERMUTATIONS reads %0d, the jobs needed %0d", value, permutations_needed));
     axi_read(ERROR, error_flag);
     axi_read(STATUS, value);
@@ -1179,8 +1181,9 @@ module krg_top_tb;
     program_seeds(4);
     for (int entry = 0; entry < 4; entry++) program_prime(entry, primes[entry]);
     set_ready(1, 85);
+    // Every slot's first job takes the 17-bit prime, so a mask bit left set above its width shows on each slot
     for (int k = 0; k < 3 * 4 * cores; k++)
-      plan(random_range(0, 3), random_range(0, 255), random_range(0, 3), 4 * random_range(1, 384));
+      plan(random_range(0, 3), random_range(0, 255), k < 4 * cores ? 2 : random_range(0, 3), 4 * random_range(1, 384));
   endtask
 
   task automatic run_short_limbs();
@@ -1352,6 +1355,23 @@ module krg_top_tb;
     expect_register(ERROR_COUNT, 25, "ERROR_COUNT");
     axi_write(ERROR, 1, OKAY);
     expect_register(ERROR, 0, "ERROR after the last clear");
+
+    // Bad jobs with stored rows on every slot, each round followed by good jobs on the same slots
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < 4 * cores; k++) begin
+        int unsigned length = 4 * random_range(1, 24);
+        case (round)
+          0: plan(9, 20 + k, 0, length);
+          1: plan(k % 4, 20 + k, 2, length);
+          default: plan(k % 4, 20 + k, 40, length);
+        endcase
+      end
+      for (int k = 0; k < 4 * cores; k++) plan(k % 4, 40 + k, k % 2, 16);
+    end
+    wait_idle();
+    wait_cycles(16);
+    expect_register(ERROR_COUNT, 25 + 12 * cores, "ERROR_COUNT after bad jobs on every slot");
+    expect_register(ERROR, 1, "ERROR after bad jobs on every slot");
   endtask
 
   task automatic run_random_ready();
