@@ -735,6 +735,8 @@ module krg_top_tb;
     end else if (address == CONFIG && cores > 0) begin
       value[15:0] = {8'(region), 4'd4, 4'(cores)};
       mask[15:0] = '1;
+    end else if (address == STATUS) begin
+      mask[31:3] = '1;
     end else if (address == SEED_INDEX) begin
       value[5:0] = seed_index;
       mask[5:0] = '1;
