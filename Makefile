@@ -11,7 +11,7 @@ override FLOW_THREADS := 8
 override TOP_THREADS := 6
 override HANDOFF_THREADS := 4
 
-.PHONY: all ci lint unit model test-model ready-proof bench mutants coverage layout early routed checks signoff handoff
+.PHONY: all ci lint unit model test-model ready-proof core-gate-proof bench mutants coverage layout early routed checks signoff handoff
 
 all: layout
 
@@ -48,6 +48,11 @@ ready-proof:
 	mkdir -p build/formal
 	sby -f -d build/formal/ready tests/formal/krg_ready.sby
 	grep -q '^PASS' build/formal/ready/status
+
+# The core's state clock gate needs no reset term: a miter with a copy
+# without it, by k-induction (tb/README.rst, Core gate proof)
+core-gate-proof:
+	bash tests/formal/krg_core_gate_proof.sh
 
 # Sign-off command: bench, mutants and coverage by level, each in its own folder
 bench:
@@ -106,7 +111,7 @@ FOURSTATE_TESTS ?=
 fourstate:
 	KRG_BENCH_DIR=build/bench scripts/run_bench.sh -f $(FOURSTATE_TESTS)
 
-ci: lint test-model ready-proof bench fourstate coverage mutants layout early checks equiv routed eco-ci
+ci: lint test-model ready-proof core-gate-proof bench fourstate coverage mutants layout early checks equiv routed eco-ci
 
 # Release 1.2's fix in CI: the patched bench and its coverage, the fix on the
 # base's final database through routing, its equivalence with the patched
