@@ -383,3 +383,81 @@ from the routed top's sign-off and flat timing.
      - ``make flat-timing FLAT_FROM=signoff`` on top run 62 (checks run 6:
        shift FF hold at the top +9.5 ps, at ``axi_rvalid``), and top run
        62's whole sign-off (``runs/top_17_signoff.rst``).
+   * - R39
+     - Release 1.2's fix held M1 outright in its frozen check. Each pin that
+       the fix connects gains a V1, and the check counts the via's M1
+       enclosure as an M1 change, so the check failed at the first spare
+       connected.
+     - High
+     - The frozen table of ``signoff/krg_top_queue_status.toml`` holds M1
+       and the power layers V7 to M9 with the fix's own nets excepted, named
+       as the check prints them, and any other M1 change still fails. The
+       specification's Spare cells and ECO section says so.
+     - The fixed top's frozen check (13 items, ``runs/eco_01_queue_status.rst``),
+       which failed on an excepted net that had no change and on a changed
+       net missing from the list before the list matched.
+   * - R40
+     - A wider status function, an 8-bit queue level, needed three clusters'
+       gates, and only one cluster lies within 40 um of the read data
+       register, which is fenced into the north-west corner.
+     - High
+     - One bit, sized before any layout: the base's own decode of the STATUS
+       address (``make eco-cone``), one AOI22 and one INV of cluster c002,
+       and both new paths timed on the placed DEF before routing.
+     - ``make eco-cone`` (three base nets decode 0x008 alone), the
+       placement estimate in the edit stage's log, and the fixed top's
+       sign-off timing.
+   * - R41
+     - A failing gap test left in the bench stops the mutants and gatesim
+       checks of every configuration, and the top's bench had one run of
+       its twelve left.
+     - Medium
+     - The gap tests are folded into existing runs, and a test that fails
+       on the design gets an own key in ``signoff/pending``. The patched
+       copy's tests take the twelfth run, in its configuration alone.
+     - The bench check of all three configurations, and the second mutant
+       draw on the base (``tb/README.rst``, Survivors).
+   * - R42
+     - The router also moves other nets, in the corner with the thinnest
+       margins, and the sampled DRC would cover only some of the fix's
+       windows.
+     - Medium
+     - The fix's nets are routed alone with every other net held as special
+       wiring, and spliced back (``flow/scripts/eco_route_held.tcl``). The
+       goals bound ``nets_rerouted`` to the fix's ten, and DRC draws are
+       added until the windows of every changed net have been checked.
+     - The fixed top's frozen check and goals, a DEF comparison (every other
+       net's wiring equal to the base's), and the DRC draws listed in
+       ``runs/eco_01_queue_status.rst``.
+   * - R43
+     - A mutant draw can't be aimed at the few lines that the patch adds.
+     - Low
+     - The new lines are reached in the patched copy's coverage report and
+       checked by directed tests, and its mutants run at the ordinary bars.
+     - The patched copy's coverage and mutants checks, and its bench run
+       for the queue-full bit.
+   * - R44
+     - The queue's ``space_q`` sits 19 um from the nearest spare. Tapped at
+       the QN of its x1 scan flop, the fix's wire (6.6 fF) made
+       ``job_ready`` 61 ps later, and flat timing missed there by 45.2 ps
+       while sign-off read +6.9 ps.
+     - Medium
+     - The first of the three hold buffers between that QN and
+       ``job_ready`` drives the new wire, and the second moves onto the QN,
+       so no cell changes and ``job_ready``'s path keeps two of them.
+     - Flat timing on the fixed top (``make eco-flat-timing``) and its
+       sign-off timing, with ``job_ready``'s setup and hold in
+       ``runs/eco_01_queue_status.rst``.
+   * - R45
+     - The first text of STATUS[3] said that it reads 0 while the core
+       domain is in reset. The queue's reset gives it room one ``core_clk``
+       cycle after STATUS[0] rises, so a read in the first cycle of a core
+       reset with the queue full shows 0x9. A bench written from that text
+       failed on the patched RTL.
+     - Low
+     - The RTL is the fix as specified (bit 3 is the queue's flag), and
+       *Duvetyn-KRG interface* now gives the first cycle of reset as it is.
+       The host reads STATUS[0] in the same word, so it can tell.
+     - The patched bench's ``queue_full`` run, whose reset reads meet the
+       last cycle before a reset, its first and a later cycle and the first
+       cycle after it (``tb/README.rst``, Release 1.2 bench).

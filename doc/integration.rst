@@ -23,6 +23,11 @@ top run 58 and partition run 12: the memories' share of the power (SRAM
 power and timing) and the extra DRC draws under Open items. Spare cells are
 described at the end.
 
+Release 1.2 changes the top's metal and vias only (Release 1.2 fix, at the
+end). Its sign-off run (ECO run 1) read the same pins, clock arrivals, port
+skew, static drop and power as top run 62, so the figures below hold for
+it as well.
+
 Pin map by edge
 ---------------
 
@@ -747,6 +752,87 @@ clusters by region are below, as ``make spare-table`` writes them from the
 placed layouts.
 
 .. include:: spare_clusters.rst
+
+Release 1.2 fix
+---------------
+
+Release 1.2 is release 1.1's layout with one metal-only change in the top:
+STATUS[3] reads 1 while the job queue is full, and ID reads 0x4B524712
+(*Duvetyn-KRG interface*, AXI4-Lite). Every cell keeps its master, place and
+orientation, and the partition, its GDS and its views are release 1.1's.
+The top's abstract, timing views and constraints of the fixed layout are
+``views/queue_status``, and they differ from release 1.1's only in the
+timing of ``job_ready`` and of the read data, by fractions of a picosecond
+in the views' tables. The pin shapes and the base-layer digest are release
+1.1's.
+
+.. list-table:: Cells that the fix joins
+   :header-rows: 1
+
+   * - Cell
+     - Pins and nets
+   * - ``spare_c002_aoi22_0`` (AOI22x1)
+     - A1 the old read data bit 3 (``net23169``), A2 the cluster's high tie
+       (``spare_c002_hi``), B1 the base's STATUS select (``net14140``), B2
+       the queue-full tap (``net17037``), Y ``eco_read_data_n``
+   * - ``spare_c002_inv_0`` (INVx2)
+     - A ``eco_read_data_n``, Y ``eco_read_data``
+   * - ``spare_c002_tiehi_0``
+     - H ``spare_c002_hi``, now with one load
+   * - ``u_axi_slave.rdata_q[3]``
+     - D moves to ``eco_read_data``
+   * - ``hold17043``, ``hold23676`` (hold buffers after ``u_job_queue.space_q``)
+     - ``hold17043`` drives the tap (``net17037``) alone, and ``hold23676``'s
+       input moves onto ``space_q``'s QN (``_02366_``)
+   * - ``_35185_`` (the ID's read logic)
+     - A1 moves from revision bit 4's low tie (``_21083_``) to its high tie
+       (``_23790_``)
+
+Cluster c002 keeps two NAND2, two NOR2, one INV, its OAI22, XOR2, BUFx4 and
+flop, and its TIELO still ties their inputs. The other 30 clusters of the
+top and all 67 of each partition are unused. ``make eco-spare-check`` holds
+the fixed layout to this (``runs/spares_krg_top_queue_status.txt``).
+
+The fix's ten nets are routed on M2 to M6, with vias V1 to V5, and the V1
+landings change M1 at the pins above. Every other net keeps its wiring.
+The masks that change are therefore M1 and V1 to M6 (eleven layers). The
+front end, V6, M7, V7, M8, V8 and M9 are unchanged, and the frozen check
+holds them.
+
+Timing of the fix's paths in sign-off (ECO run 1, ``runs/eco_01_queue_status.rst``),
+against release 1.1's layout (top run 63). The new path from the queue's
+space register to read data bit 3 is timed as one ``core_clk`` period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - End
+     - Check
+     - Release 1.1
+     - Release 1.2
+   * - ``u_axi_slave.rdata_q[3]``
+     - Setup at SS (from ``u_seed_table.seed_valid_q[35]``, now through the
+       AOI22 and INV)
+     - +126.1 ps
+     - +28.2 ps
+   * - ``u_axi_slave.rdata_q[3]``
+     - Hold at FF, func and shift (from ``u_job_queue.space_q`` in release 1.2)
+     - +54.5 ps, +74.5 ps
+     - +38.2 ps, +58.2 ps
+   * - ``job_ready``
+     - Setup at SS (from ``core_reset_west_q`` in both)
+     - +42.6 ps
+     - +42.5 ps
+   * - ``job_ready``
+     - Hold at FF, func and shift (from ``space_q``)
+     - +86.9 ps, +90.1 ps
+     - +77.2 ps, +80.3 ps
+
+``make eco-paths`` gives the layout tool's reading of the new path alone:
++216.5 ps of setup at SS, and +38.0 ps (func) and +58.0 ps (shift) of hold
+at FF. Flat timing on sign-off's netlists and parasitics reads
+``job_ready`` at +30.2 ps of setup at SS (+21.4 ps in release 1.1, from
+``space_q``, whose path now has one hold buffer less).
 
 Open items
 ----------

@@ -240,9 +240,9 @@ are handled at a time; a write completes when its response transfers.
      - RO
      - Bits [31:8] read 0x4B5247 and bits [7:0] hold the revision, with
        the base-layer revision in [3:0] and the metal revision in [7:4].
-       This release reads 0x4B524702 (base 2, metal 0), and release 1.0
-       read 0x4B524701. A metal-only change can rewrite every bit of the
-       revision.
+       Release 1.2 reads 0x4B524712 (base 2, metal 1). Release 1.1 read
+       0x4B524702 and release 1.0 read 0x4B524701. A metal-only change can
+       rewrite every bit of the revision.
    * - 0x004
      - CONFIG
      - RO
@@ -252,7 +252,13 @@ are handled at a time; a write completes when its response transfers.
      - STATUS
      - RO
      - [0] core domain in reset, [1] seed commit pending, [2] error (same as
-       ERROR[0]).
+       ERROR[0]), [3] job queue full (from release 1.2; 0 before). Bit 3 is
+       1 while the queue has no room, which is when ``job_ready`` is low
+       outside reset. The queue's reset gives it room one ``core_clk``
+       cycle after bit 0 rises, so a read in that first cycle of a core
+       reset can show bits 3 and 0 both set (0x9), and every later read in
+       reset shows bit 3 clear. Like bits 0 to 2, bit 3 is taken from the
+       core domain's register at the edge that loads the read data.
    * - 0x00C
      - ERROR
      - RW1C
@@ -271,7 +277,9 @@ are handled at a time; a write completes when its response transfers.
      - PERMUTATIONS
      - RO
      - Permutations completed by all cores since ``core_rst_n`` (32 bits,
-       wraps). Each squeezes 42 words.
+       wraps). Each squeezes 42 words. The count is exact: a good job adds
+       one for every 42 words that its sampler took up to and including the
+       word of its last coefficient, rounded up, and a bad job adds none.
    * - 0x020
      - SEED_INDEX
      - RW

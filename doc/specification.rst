@@ -281,6 +281,12 @@ a gap.
 When the sampler has kept a limb's last coefficient, the core drops the
 permutation in flight and loads the next limb in the following cycle.
 
+PERMUTATIONS therefore counts exactly what the jobs needed. A permutation
+completes only once the sampler has read every word of the one before (the
+hold), and the dropped one never completes, so a good limb adds one
+permutation for every 42 words that its sampler took up to and including
+the word of its last coefficient, rounded up. A bad job adds none.
+
 Limb-switch cost
 ~~~~~~~~~~~~~~~~
 
@@ -875,9 +881,13 @@ A metal-only fix works on the final database as follows:
 * Only the signal wires and vias change: M2 to M6 and V1 to V5 in the
   partition, M2 to M7 and V1 to V6 in the top. Every cell, with its M1 pins
   and everything below, and the power grid (the M1 and M2 rails and every
-  strap) stay as they are. The digest of each level's base layers in
-  ``views/base`` covers every instance with its master, place and
-  orientation, and a later release proves against it that nothing moved.
+  strap) stay as they are. M1 itself changes in one way only: a V1 that
+  lands on a pin that the fix joins, or leaves, brings or takes its M1
+  enclosure. The frozen check of a fix therefore holds M1 with the fix's
+  own nets excepted, and any other M1 change fails it. The digest of each
+  level's base layers in ``views/base`` covers every instance with its
+  master, place and orientation, and a later release proves against it
+  that nothing moved.
 
 The spares cost a fix some test coverage. A spare flop is not on a scan
 chain, so once a fix uses it, scan can neither load nor observe it. The
@@ -1044,6 +1054,15 @@ no unknown ready or valid output after either reset.
      - Second configuration at ``CORES = 3``, with the short_limbs and
        bad_descriptors stimulus.
      - Slot mapping ``(k div 4) mod 3``, 42-row regions, ``CONFIG``.
+   * - queue_full (release 1.2's patched bench only)
+     - With ``mac_ready`` low, jobs hold every slot and fill the queue
+       behind them. Twelve core resets of the full queue, each with one
+       STATUS read a cycle later than the one before. Then 400 short jobs
+       with ``mac_ready`` high while the queue fills and drains, with STATUS
+       read back to back.
+     - STATUS[3] against ``job_ready`` on every read, both sides of each
+       rise and fall, the first cycle of reset as *Duvetyn-KRG interface*
+       gives it, ID 0x4B524712.
 
 RTL freeze
 ----------
@@ -1073,3 +1092,71 @@ cells (Revision field, above). And the top's worst setup path of release 1.0
 register of its own with the same cycle behaviour. ``make ready-proof``
 proves the output stage equal to release 1.0's on every output from reset on
 (``tb/README.rst``, Ready proof).
+
+Release 1.2: queue full in STATUS
+---------------------------------
+
+Release 1.2 adds one read-only bit, STATUS[3], high while the job queue has
+no room (``space_q`` of ``krg_job_queue`` low), and sets the metal revision
+to 1, so ID reads 0x4B524712 (*Duvetyn-KRG interface*, AXI4-Lite). The host
+uses the bit to tell a full queue from a stalled NoC. It is the first
+functional change after tape-out, and it is made as a production block
+takes one: in the metal and via layers of the top alone, with its spares,
+on release 1.1's final database. The partition is not changed.
+
+The RTL of the release is release 1.1's with ``eco/queue_status/rtl.patch``,
+which adds the ``queue_full`` input of ``krg_axi_slave`` (driven by
+``~queue_space`` in ``krg_top``), the new STATUS bit and the revision value
+0x12. ``rtl/`` and ``tb/`` stay release 1.1's, so that make rebuilds the
+released database exactly (its base digest in ``views/base`` proves it).
+``make eco-source`` copies ``rtl/``, ``tb/`` and ``model/`` under
+``build/eco/queue_status/source`` and applies every patch of
+``eco/queue_status`` there; the bench and model changes of the release are
+patches of their own in the same folder.
+
+The fix was sized before any layout. Synthesis of the patched copy adds
+``u_job_queue.space_q`` to the registers in read data bit 3's fan-in cone,
+and no other register joins or leaves it (``make eco-cone``). Bit 3 read 0 at the STATUS address
+before, but the base still decodes that address for bits 0 to 2, and three
+of its nets are true at 0x008 alone. One of them, ``net14140``, has its two
+loads beside spare cluster c002 (30.1, 578.9 um), which is 9 um from the
+read data register. The term is built from that cluster's spares:
+
+.. code-block:: text
+
+   rdata_q[3].D = INV(AOI22(A1 = old D, A2 = 1, B1 = select, B2 = full))
+
+where ``full`` is ``space_q``'s QN, since the scan flop keeps only the
+inverted output, and the AOI22's constant comes from the cluster's TIEHI.
+Bit 4 of the revision field moves its load from its low tie to its high
+tie. The plan, with the net that each pin joins, is
+``eco/queue_status/spares.tcl``.
+
+``space_q`` sits 19 um from the cluster, and no spare is nearer. Tapped at
+the QN of the x1 scan flop, the new wire (6.6 fF) made ``job_ready`` 61 ps
+later and flat timing missed there by 45.2 ps, while sign-off still read
++6.9 ps. Three hold buffers of the routed repair stand between that QN and
+``job_ready``. The fix therefore lets the first of them drive the new wire
+and moves the second onto the QN, so that the wire hangs behind a buffer
+and ``job_ready``'s path keeps two of the three. No cell is added, removed,
+moved or resized.
+
+The ECO runs as a flow variant of the top (``flow/eco.mk``, ``make
+eco-final``) on a copy of release 1.1's final database:
+
+#. ``flow/scripts/eco_edit.tcl`` moves the plan's pins onto the fix's nets,
+   destroys the wires of every net whose pins changed, times the new paths
+   on placement estimates and writes the edited DEF.
+#. ``flow/scripts/eco_route_held.tcl`` reads that DEF into a scratch
+   session, turns every other routed net into special wiring of the same
+   shapes, and routes the fix's ten nets alone.
+#. ``flow/scripts/splice_nets.py`` copies those ten nets' routing into the
+   edited DEF, which is read back as the variant's filled stage.
+#. The stock final report extracts the parasitics and writes the netlist,
+   and the GDS is streamed again with the partition's own GDS merged in.
+
+Every other net keeps its wiring exactly, and the components, pins, special
+nets and vias of the final DEF equal the base's. The fix's own
+configuration, ``signoff/krg_top_queue_status.toml``, holds the layout to
+the base with its frozen check and to the patched RTL with equivalence.
+

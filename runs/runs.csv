@@ -64,3 +64,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 14,partition,final,21.2,0.0,7.3,,0,15837,79195,whole sign-off PASS (30 checks) with 67 spare clusters; IR 0.48%; record renewed
 61,top,final,2.9,0.0,10.7,,0,6498,23480,revision field, beat_ready registers and 31 spare clusters; whole sign-off PASS (31 checks); IR 1.53%/1.49%; record renewed
 62,top,final,2.9,0.0,10.7,,0,6499,23480,routed ECO with a shift-mode hold pass (two buffers at axi_rresp[1] and axi_bresp[1]); whole sign-off PASS (31 checks); flat shift FF hold +9.5 ps on sign-off's parasitics (checks run 6)
+15,partition,final,21.2,0.0,7.3,,0,15837,79195,release 1.1's layout and bench again for release 1.2; whole sign-off PASS (30 checks); record unchanged
+63,top,final,2.9,0.0,10.7,,0,6499,23480,release 1.1's layout with release 1.2's base bench (three gap tests); whole sign-off PASS (31 checks); record unchanged
+1,top fix,final,3.0,0.0,10.7,,0,6499,23447,release 1.2's queue-full bit as a metal-only fix of top run 62 (10 nets routed, no cell changed); whole sign-off PASS (32 checks) with frozen passing; flat timing and own checks pass

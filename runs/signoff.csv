@@ -32,3 +32,19 @@ krg_top,setup_slack_ns,0.002938
 krg_top,synth_cells,23480
 krg_top,timed_endpoints,53364
 krg_top,wire_length_um,602516
+krg_top_queue_status,bench_candidates_per_kilocycle,28000
+krg_top_queue_status,bench_coefficients_per_kilocycle,13980
+krg_top_queue_status,bench_job_latency_cycles,42
+krg_top_queue_status,cell_area_um2,6498.52
+krg_top_queue_status,core_area_um2,148056
+krg_top_queue_status,die_area_um2,149921
+krg_top_queue_status,excepted_endpoints,80
+krg_top_queue_status,exceptions,8
+krg_top_queue_status,hold_slack_ns,0.01065
+krg_top_queue_status,max_delays_ns,0.3
+krg_top_queue_status,period_ns,0.66667
+krg_top_queue_status,power_mw,538.586
+krg_top_queue_status,setup_slack_ns,0.002996
+krg_top_queue_status,synth_cells,23447
+krg_top_queue_status,timed_endpoints,53364
+krg_top_queue_status,wire_length_um,602578
