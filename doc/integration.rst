@@ -842,6 +842,9 @@ table of targets. ``signoff/pending`` lists what sign-off leaves open, with
 figure and cause, and it is empty again since top run 62. These items are
 still open for integration:
 
+* Release 1.2 has passed a whole sign-off run of each configuration, but not
+  yet the clean-checkout release run, so it is not signed off.
+
 * The top's setup margin is small: +2.9 ps at SS in top run 62, as in top
   run 61, on a NoC input (``noc_data[341]``) whose hold buffers for the fast
   corner cost it at the slow one. A

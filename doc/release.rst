@@ -6,6 +6,97 @@ holds the RTL, constraints, layout scripts and sign-off configuration of both
 levels, from which ``make layout`` rebuilds the routed databases and
 ``make handoff`` the views that chip integration takes.
 
+Release 1.2
+-----------
+
+Release 1.2 stands at commit ``7aec8ab``, on which its sign-off runs and CI
+were made. The commits after it change only documents and run records.
+Release 1.2 is release 1.1 with one functional change, made after tape-out
+as a metal-only fix of the top: STATUS[3] reads 1 while the job queue has no
+room, so that the host's driver can tell a full queue from a stalled NoC,
+and the ID's metal revision is 1 (ID 0x4B524712). The partition, the base
+layers of the top and every cell's place are release 1.1's.
+
+* The RTL, bench and model changes are patches in ``eco/queue_status``,
+  applied by ``make eco-source`` to a copy under ``build/``. ``rtl/`` stays
+  release 1.1's, and ``tb/`` gains only tests of release 1.1's function, so
+  make rebuilds release 1.1's database, which its base digest proves.
+* ``make eco-final`` makes the fix on a copy of that database: two spares
+  of cluster c002 (an AOI22 and an INV) and its TIEHI, the base's own decode
+  of the STATUS address, revision bit 4 moved to its high tie, and one hold
+  buffer after the queue's space register re-wired to drive the new wire
+  (design review R44). Only the fix's ten nets are routed, on M2 to M6, with
+  every other net held.
+* The fix has its own sign-off configuration,
+  ``signoff/krg_top_queue_status.toml``, with the same locked limits, a
+  frozen table against release 1.1's final DEF and goals of no cell added,
+  removed, resized or moved and at most ten nets rerouted.
+* The bench closes the three gaps that a second mutant draw found on release
+  1.1's RTL, and a proof shows that the fourth survivor changes no output
+  (``tb/README.rst``, Survivors and Core gate proof).
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Whole run with ``--record`` (project build)
+     - ``make signoff SIGNOFF_FLAGS=--release`` (clean checkout)
+   * - ``krg_partition``
+     - SIGNOFF PASS, partition run 15, 30 checks, six planted faults caught
+     - not run for this release
+   * - ``krg_top`` (release 1.1's layout, this release's bench)
+     - SIGNOFF PASS, top run 63, 31 checks, 12 planted faults caught
+     - not run for this release
+   * - ``krg_top_queue_status`` (the fixed top)
+     - SIGNOFF PASS, ECO run 1, 32 checks with ``frozen`` passing, seven
+       planted faults caught (``runs/eco_01_queue_status.rst``)
+     - not run for this release
+
+Release 1.2 is therefore not signed off yet. Its own checks passed on ECO
+run 1's netlists and parasitics: equivalence with the patched RTL, scan
+shift through all 36 chains, flat timing (setup +1.0 ps, hold +9.5 ps, as in
+release 1.1), the revision field at 0x12, the spare check with the fix's
+plan and the IR combination (1.908% VDD, 1.866% VSS). CI on a clean
+checkout (``.ci/run``) applies the patches, runs the patched bench, takes
+the fix through routing, proves its netlist equal to the patched RTL and
+holds it to the frozen, routing and slack checks.
+
+What the fix costs
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (top run 63)
+     - Release 1.2 (ECO run 1)
+   * - Top setup and hold
+     - +2.9 ps, +10.7 ps
+     - +3.0 ps, +10.7 ps
+   * - Read data bit 3, setup at SS and hold at FF
+     - +126.1 ps, +54.5 ps
+     - +28.2 ps, +38.2 ps
+   * - ``job_ready``, setup at SS and hold at FF
+     - +42.6 ps, +86.9 ps
+     - +42.5 ps, +77.2 ps
+   * - Static drop, power, port registers from the mean
+     - 1.53%/1.49%, 538.6 mW, 30.7 ps
+     - the same
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+The clean-checkout release run has not been run for release 1.2. DRC is
+sampled as before, with every window that the fix's wires cross checked on
+two draws. The model gains the bit only in the patched copy. Its tests
+(``tests/test_model.py``, which checks release 1.1's model) were run once
+by hand on the patched model: 35 pass, and ``test_registers`` fails only on
+the ID that it expects, release 1.1's 0x4B524702. No patched copy of the
+model's tests exists yet.
+
 Release 1.1
 -----------
 

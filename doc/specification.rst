@@ -1107,8 +1107,9 @@ on release 1.1's final database. The partition is not changed.
 The RTL of the release is release 1.1's with ``eco/queue_status/rtl.patch``,
 which adds the ``queue_full`` input of ``krg_axi_slave`` (driven by
 ``~queue_space`` in ``krg_top``), the new STATUS bit and the revision value
-0x12. ``rtl/`` and ``tb/`` stay release 1.1's, so that make rebuilds the
-released database exactly (its base digest in ``views/base`` proves it).
+0x12. ``rtl/`` stays release 1.1's, and ``tb/`` gains only tests of release 1.1's
+function, so that make rebuilds the released database exactly (its base
+digest in ``views/base`` proves it).
 ``make eco-source`` copies ``rtl/``, ``tb/`` and ``model/`` under
 ``build/eco/queue_status/source`` and applies every patch of
 ``eco/queue_status`` there; the bench and model changes of the release are
