@@ -1107,18 +1107,18 @@ on release 1.1's final database. The partition is not changed.
 The RTL of the release is release 1.1's with ``eco/queue_status/rtl.patch``,
 which adds the ``queue_full`` input of ``krg_axi_slave`` (driven by
 ``~queue_space`` in ``krg_top``), the new STATUS bit and the revision value
-0x12. ``rtl/`` stays release 1.1's, and ``tb/`` gains only tests of release 1.1's
-function, so that make rebuilds the released database exactly (its base
-digest in ``views/base`` proves it).
-``make eco-source`` copies ``rtl/``, ``tb/`` and ``model/`` under
-``build/eco/queue_status/source`` and applies every patch of
-``eco/queue_status`` there; the bench and model changes of the release are
-patches of their own in the same folder.
+0x12. ``rtl/`` stays release 1.1's, and ``tb/`` gains only tests of release
+1.1's function, so that make rebuilds the released database exactly (its
+base digest in ``views/base`` proves it). ``make eco-source`` copies
+``rtl/``, ``tb/`` and ``model/`` under ``build/eco/queue_status/source`` and
+applies every patch of ``eco/queue_status`` there. The bench and model
+changes of the release are patches of their own in the same folder.
 
 The fix was sized before any layout. Synthesis of the patched copy adds
 ``u_job_queue.space_q`` to the registers in read data bit 3's fan-in cone,
-and no other register joins or leaves it (``make eco-cone``). Bit 3 read 0 at the STATUS address
-before, but the base still decodes that address for bits 0 to 2, and three
+and no other register joins or leaves it (``make eco-cone``). Bit 3 read 0
+at the STATUS address before, but the base still decodes that address for
+bits 0 to 2, and three
 of its nets are true at 0x008 alone. One of them, ``net14140``, has its two
 loads beside spare cluster c002 (30.1, 578.9 um), which is 9 um from the
 read data register. The term is built from that cluster's spares:
@@ -1127,8 +1127,9 @@ read data register. The term is built from that cluster's spares:
 
    rdata_q[3].D = INV(AOI22(A1 = old D, A2 = 1, B1 = select, B2 = full))
 
-where ``full`` is ``space_q``'s QN, since the scan flop keeps only the
-inverted output, and the AOI22's constant comes from the cluster's TIEHI.
+where ``full`` is ``space_q``'s QN (the scan flop keeps only the inverted
+output), taken through a hold buffer as below, and the AOI22's constant
+comes from the cluster's TIEHI.
 Bit 4 of the revision field moves its load from its low tie to its high
 tie. The plan, with the net that each pin joins, is
 ``eco/queue_status/spares.tcl``.
