@@ -43,19 +43,24 @@ Verdicts
 
    * - Configuration
      - Whole run with ``--record`` (project build)
-     - ``make signoff SIGNOFF_FLAGS=--release`` (clean checkout)
+     - Whole run with ``--release`` (project build)
    * - ``krg_partition``
      - SIGNOFF PASS, partition run 15, 30 checks, six planted faults caught
-     - not run for this release
+     - SIGNOFF PASS with the release bars, 31 checks, record 19 of 19
    * - ``krg_top`` (release 1.1's layout, this release's bench)
      - SIGNOFF PASS, top run 63, 31 checks, 12 planted faults caught
-     - not run for this release
+     - SIGNOFF PASS with the release bars, 32 checks, record 18 of 18
    * - ``krg_top_queue_status`` (the fixed top)
      - SIGNOFF PASS, ECO run 1, 32 checks with ``frozen`` passing, seven
        planted faults caught (``runs/eco_01_queue_status.rst``)
-     - not run for this release
+     - SIGNOFF PASS with the release bars, 33 checks with ``frozen``
+       passing, record 18 of 18
 
-Release 1.2 is therefore not signed off yet. Its own checks passed on ECO
+The release-bar runs were made on the same build after the recorded runs,
+each with its own output folder. ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout, which rebuilds every level and runs them in one
+sequence with the own checks, has not been run for release 1.2, so it is
+not signed off yet. Its own checks passed on ECO
 run 1's netlists and parasitics: equivalence with the patched RTL, scan
 shift through all 36 chains, flat timing (setup +1.0 ps, hold +9.5 ps, as in
 release 1.1), the revision field at 0x12, the spare check with the fix's

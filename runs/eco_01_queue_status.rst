@@ -196,11 +196,31 @@ Flat timing reads the same worst ends as for release 1.1: setup +1.0 ps at
 checks failed on its planted fault in the run's ``faults`` check, and the
 spare check also failed an unlisted NOR2 spare joined to the fix's output.
 
+Release bars
+------------
+
+After the recorded runs, each configuration ran again on the same build
+with ``--release`` and an output folder of its own, three at a time. All
+three gave SIGNOFF PASS with nothing open and the record within the bar:
+
+.. code-block:: text
+
+   signoff run signoff/krg_top_queue_status.toml -j 5 --release --out build/signoff/krg_top_queue_status.release
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS krg_top_queue_status: 33 passed; not applicable: antenna
+
+   signoff run signoff/krg_top.toml -j 5 --release --out build/signoff/krg_top.release
+   SIGNOFF PASS krg_top: 32 passed; not applicable: frozen, antenna
+
+   signoff run signoff/krg_partition.toml -j 4 --release --out build/signoff/krg_partition.release12
+   SIGNOFF PASS krg_partition: 31 passed; not applicable: frozen, antenna, levels
+
 Not checked
 -----------
 
 * The clean-checkout release run (``make signoff SIGNOFF_FLAGS=--release``)
-  was not run for this release.
+  was not run for this release: with the fix's configuration it takes over
+  four hours.
 * DRC is sampled: the fix's windows were checked twice, the rest of the die
   on two draws of 303 windows. LVS traces metal to pins and extracts no
   device.

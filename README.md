@@ -29,8 +29,9 @@ Each of the three sign-off configurations passed a whole run with
 1.1's layout, judged with this release's bench) and ECO run 1, the fixed
 top in `signoff/krg_top_queue_status.toml`, whose frozen check held it to
 release 1.1's final database with no cell added, removed, resized or moved
-and ten nets rerouted (`runs/eco_01_queue_status.rst`). Every own check
-passed on the fixed top. **Release 1.2 is not signed off yet**: the
+and ten nets rerouted (`runs/eco_01_queue_status.rst`), and each passed
+again with the release bars (`--release`) in the same build. Every own
+check passed on the fixed top. **Release 1.2 is not signed off yet**: the
 clean-checkout release run, `make signoff SIGNOFF_FLAGS=--release`, which
 now takes the fix as well, has not been run for it. Release 1.1 is signed
 off (`runs/release_05.rst`), and release 1.0 is commit `3baf501`.
